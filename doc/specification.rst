@@ -1,0 +1,305 @@
+Wear-EVM specification
+======================
+
+Wear-EVM measures how far a power amplifier's output departs from the ideal waveform, for a digital predistortion loop. It takes the observation receiver's feedback over four 64b/66b lanes, aligns it with the reference stream tapped after crest reduction, and produces three results: the aligned sample pair for the DPD adaptation engine, the correlation sums of a memory-polynomial model, and linear and nonlinear error power for each of the 273 resource blocks of a 4,096-point OFDM symbol. The block is one flat level, ``wear_evm``, on ASAP7. Everything that is seen at the ports and in the registers is specified in the Wear-EVM interface document, which this document does not repeat.
+
+Data flow
+---------
+
+Samples flow from west to east. The lane write sides run on their own recovered clocks, the ring node on ``ring_clk``, and everything else on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+     - Memories
+     - Cells (budget)
+   * - Lane ingress (x4)
+     - ``lane_slice[N].u_ingress``
+     - block lock, multiblock alignment, write side of an 8-entry buffer, Gray write pointer
+     - flops, 8 x 64 bits a lane
+     - 6,500
+   * - Release and unpack
+     - ``u_release``
+     - read sides, restart handshake, arm, release decision, cadence, word and sample registers
+     - flops
+     - 1,500
+   * - Reference delay
+     - ``u_reference``
+     - multiframe phase, 72-entry delay, pairing at release
+     - flops, 72 x 34 bits
+     - 5,000
+   * - Egress port
+     - ``u_egress``
+     - stage 5 registers at the east edge
+     -
+     - 200
+   * - Basis generator
+     - ``u_basis``
+     - orders 1, 3, 5 at taps 0, 1, 2, batch writes
+     - basis SRAM 64 x 256
+     - 5,500
+   * - Correlation array
+     - ``u_array``
+     - ``MAC_COLUMNS`` complex multiply-accumulate columns, matrix store
+     - two matrix SRAMs 128 x 64
+     - 2,600 a column
+   * - Decimators (x2)
+     - ``u_decimator_fb``, ``u_decimator_ref``
+     - three halfband stages, 983.04 to 122.88 MSPS
+     - flops
+     - 9,000
+   * - Spectral unit
+     - ``u_spectral``
+     - capture, in-place transform, two-pass RB unit
+     - four capture SRAMs 2048 x 39, twiddle SRAM 256 x 128
+     - 9,500
+   * - Result port
+     - ``u_result``
+     - two-entry skid buffer
+     -
+     - 300
+   * - Register ring
+     - ``u_ring``, ``u_registers``
+     - ring node, configuration and status, SRAM windows
+     -
+     - 2,500
+
+The budgets add to about 45,200 cells at two columns before scan, clock tree and repair, which add 15 to 20%. ``MAC_COLUMNS`` (package ``wear_evm_pkg``, 1 to 4) is set after the first synthesis to bring the placed cell count nearest to 50,000.
+
+Lane ingress
+------------
+
+Each lane slice registers its 66-bit block at the west edge on ``lane_rclkN``. Block lock and alignment follow the rules of the interface document. The write side holds a 4-bit binary write count and its Gray code in a register that drives the write-pointer bus to the core directly, so all four bits leave one register and arrive together. The buffer is eight 64-bit registers in the lane domain. The core reads them through a multiplexer whose select is its own read count, and reads an entry only when the synchronized write pointer shows it written. The entry is then at least two core cycles old, so its bits are stable when they are sampled.
+
+The lane watches the core's reset pin through a synchronizer of its own and the core's flush and arm levels through two more. While the core is in reset or the flush is high the lane holds its write count at zero and does not write. While the arm is high and the lane is aligned, it waits for the next block with header 10 and writes the block after it into entry 0, then one entry a block.
+
+A write when the fill (write count less the synchronized read count) is 8 is an overflow. The block is not written, and the lane raises its overflow level until the next flush.
+
+Release path
+------------
+
+The release path has exactly five core-clock register stages from the strobe pin to the egress pins. The deterministic-latency contract with the DPD engine fixes this number, so no stage may be added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - High in cycle
+     - Content
+   * - 1
+     - strobe input register
+     - 1
+     - ``mf_strobe`` sampled at the west edge
+   * - 2
+     - release register
+     - 2 + D
+     - release decision, buffer read address, cadence restart
+   * - 3
+     - word register
+     - 3 + D
+     - 256-bit word read from the four buffers (4 x 64 bits)
+   * - 4
+     - sample register
+     - 4 + D
+     - one of eight 32-bit feedback samples, and the paired reference sample
+   * - 5
+     - egress register
+     - 5 + D
+     - ``egr_*`` outputs at the east edge
+
+Cycles are counted from the cycle in which the strobe is at the pin, and D is ``RELEASE_DELAY``. A delay counter started by stage 1 makes the release decision in cycle 1 + D. Stage 3 is loaded at the release and then whenever stage 4 takes the eighth sample of the current word. The 8-to-1 sample multiplexer between stages 3 and 4 is the deepest logic of the path. Stage 4 sits in the ingress band and stage 5 at the east edge, so the path from stage 4 to stage 5 is about 230 um of wire on M6 with repeaters and no logic.
+
+Cadence
+   The egress sample rate is 983.04 MSPS from a 1,062.5 MHz clock, a ratio of exactly 49,152 / 53,125. A phase accumulator of 16 bits adds the step every cycle and wraps at the modulus, and each wrap is one sample valid. It restarts at the modulus less the step, so the first sample is valid in the cycle after the release register, and sample n follows the first by ceil(n x 53,125 / 49,152) cycles. A multiblock of 32 blocks is 256 samples or 276.69 core cycles.
+
+Release window
+   The buffer has eight entries. A lane's fill must lie between 2 and 6 words at the release point, which leaves two words of margin at each end for the synchronizer's delay and for the cadence, which reads its first word at the release. A lane's write appears in the core's fill after at most three core cycles (two synchronizer stages and the clock phase). At a skew of S blocks between the earliest and the latest lane, the fills at the release point differ by S, so the window in which every fill lies in range is 5 - S block times wide less the synchronizer delay. At the full skew of two blocks this is three block times, about 26 core cycles.
+
+Arm
+   Arming reaches each lane through a two-stage synchronizer, so a lane sees it one to two lane cycles after the core raises it. A lane whose multiblock boundary falls inside that uncertainty could start one multiblock later than the others. Its fill would then be far out of range and the release would be refused every time. ``ARM_DELAY`` moves the arm away from the boundaries. The integrator sets it from the lanes' known latency so that the arm reaches every lane at least two lane cycles before its boundary.
+
+Restart handshake
+   The core side runs a four-phase handshake after every core reset and release drop. It raises the flush, waits until all four lanes acknowledge and all four synchronized write pointers are zero, lowers the flush, and waits until all acknowledgements fall. The lanes are then idle with zero pointers and wait for the arm. A lane in reset cannot acknowledge, so the handshake completes only after the last reset ends.
+
+   A side in reset would send a pointer that jumps to zero, and a Gray synchronizer can capture any mixture of old and new bits across such a jump. Each side therefore ignores the other side's pointer from the first synchronized sign of the other side's reset. The core synchronizes each lane's reset pin with two core flops, which takes at most three core cycles (2.8 ns). The lane's own pointer can change no sooner than its own reset synchronizer releases, two lane cycles (16.3 ns) after the pin, so the core always sees the reset first. The lane sees a core reset through two lane flops, up to 24.4 ns, while the core's read pointer jumps within three core cycles. A lane may therefore see a mixed read pointer before it sees the reset. The read pointer serves only the lane's overflow detection, and the lane's overflow level is cleared by the handshake that the core runs after its reset, so the mixed value leaves no trace in the status.
+
+Reset lengths
+   A reset must reach every domain that watches it. A core reset is watched by four lane domains and the ring domain, each through a two-stage synchronizer that takes up to three cycles of its clock, or 24.4 ns at the lane clock. A core reset must therefore last at least three lane cycles, and with one core cycle of margin for the core's own synchronizer the specified minimum is 36 core cycles (33.9 ns). A lane reset must outlast its own synchronizer (three lane cycles) and is seen by the core within three core cycles, so four lane cycles (32.6 ns) suffice. A ring reset is watched by no other domain, so four ring cycles (32 ns) cover its own synchronizer and a cycle to clear the node.
+
+Reference delay
+---------------
+
+The reference input registers sit at the west edge beside their pins. Each sample is written, with its symbol mark, into a 72-entry buffer in the cycle after it is sampled, and its multiframe phase is counted from ``ref_frame``. At the release, with p the phase of the newest sample written, the distance d = (p + ``REF_OFFSET``) mod 256 gives the paired sample, and the read pointer is set d entries behind the newest. Reads follow the cadence.
+
+The depth covers d up to 64. Between the release and the first read two more samples can arrive, and because reads and writes run at the same mean rate but independent phases their distance moves by up to two samples. The largest distance is therefore 64 + 2 + 2 + 1 = 69 entries, within the 72 entries of the buffer, and the smallest is 1. The 64-sample window follows from the offsets 0 to 63 that the model's taps must cover and the one-sample uncertainty of the write phase at the release.
+
+Basis generator and correlation array
+-------------------------------------
+
+The basis generator forms the basis values of every aligned sample, as the interface document defines them, and keeps the two previous samples' values for the taps. The multiplications for the orders 3 and 5 take three pipeline stages. Each value is 12-bit I and 12-bit Q.
+
+.. list-table:: Basis word
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 24k + 23 to 24k + 12
+     - I of value vk, k = 0 to 9
+   * - 24k + 11 to 24k
+     - Q of value vk
+   * - 240 + j
+     - even parity of bits 15j + 14 to 15j, j = 0 to 15
+
+Batch q takes samples 4,096q to 4,096q + 63 after the release, one word a sample into addresses 0 to 63 of the basis SRAM. The fixed spacing makes the batches a function of the aligned stream alone, so the reference model can reproduce the matrix from the egress samples. It leaves at least 4,096 / 0.925 = 4,427 cycles for a batch, more than a single column needs.
+
+The array then reads the batch once for each round of terms, one word a cycle. The SRAM's read data go straight to the input register of every column, so the word is registered in every column in the cycle after its read. Column c owns term c + r x ``MAC_COLUMNS`` in round r and forms conj(a) b with four 12 x 12 multipliers over two stages. At the end of the round it adds its two 31-bit sums to words 2t and 2t + 1 of the active matrix bank by read-modify-write. A batch takes ceil(55 / ``MAC_COLUMNS``) x 64 cycles plus the drain, which is 1,792 cycles plus the drain at two columns and 3,520 at one. The bound is 4,096 / ``MAC_COLUMNS`` cycles.
+
+The sums of one batch fit in 31 bits (64 products of at most 2 x 2\ :sup:`22`). The matrix words are 64 bits, which allows 2\ :sup:`32` batches between swaps.
+
+Decimators
+----------
+
+Each stream is decimated by 2 three times by halfband filters with the coefficients of the interface document. The coefficients are constants, so each tap is a sum of shifted copies of its input, and the zero taps of a halfband filter need no adder. Each stage computes only the outputs it keeps. The filters are symmetric with group delays of 3, 5 and 7 samples at their own input rates, so the cascade delays by 3 + 2 x 5 + 4 x 7 = 41 input samples. Each stage's output is clamped to 19 bits. The first stage's shift of 2 against a coefficient sum of 32 scales the input by 8, and the later stages keep that scale.
+
+Spectral unit
+-------------
+
+Capture
+   After a capture command the unit waits for the first aligned reference sample with the symbol mark and then stores 4,096 decimated samples of each stream, starting ``CAPTURE_OFFSET`` decimated samples after the one that contains the mark. A symbol at 122.88 MSPS lasts 4,096 samples plus a 288-sample cyclic prefix. Decimated sample n of a capture goes to bank parity(n) of its stream at address n[11:1], where parity is the XOR of all 12 address bits. Two addresses that differ in one bit have different parity, so the two operands of every radix-2 butterfly always lie in different banks. The feedback uses capture SRAMs 0 and 1 and the reference 2 and 3.
+
+Transform
+   One pipelined radix-2 decimation-in-frequency butterfly transforms both captures in place. In even engine cycles it reads both banks of the feedback capture and writes both banks of the reference capture, and in odd cycles the other way round. The butterfly's latency from read to write-back is odd, so every write-back falls in a cycle in which its own capture is not read, and each single-port bank does one access a cycle. Both captures use the same twiddle at the same step, so one twiddle read serves two butterflies. A stage takes 4,096 engine cycles for the 2 x 2,048 butterflies, and the pipeline drains between stages because the next stage reads what the last one wrote. The transform therefore takes 12 x (4,096 + drain) cycles, about 49,300.
+
+   The twiddle SRAM holds the first quarter wave, 1,024 values packed four a word. Angles from 1,024 to 2,047 steps are formed by swapping the parts and negating one, as the interface document states. The twiddle address is known ahead of each butterfly, so its read is issued one cycle early and registered twice, because the twiddle SRAM stands at the east side of the correlation region and not in the capture channels.
+
+   Each stage halves the values, so 12 stages scale the transform by 1/4,096 and the 19-bit words cannot overflow in the sums. The difference path is clamped after its product with the twiddle.
+
+RB unit
+   The RB unit reads one bin of each capture a cycle in bit-reversed address order and makes two passes. The first accumulates xx and xy over all 3,276 occupied bins and forms the complex gain G by sequential division. The gain removes the loop's gain and phase, so a rotated but linear channel reports a small linear error. The second pass accumulates Sxx, Syy and Sxy over the 12 bins of each resource block and computes both results with shared multipliers and a sequential divider. The 273 results have the time of a whole symbol (about 37,900 core cycles), which allows more than 130 cycles a result.
+
+.. list-table:: Widths in the RB unit
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+   * - bin part
+     - 19, signed
+   * - xx, yy, one bin
+     - 38, unsigned
+   * - Sxx, Syy, one resource block
+     - 42, unsigned
+   * - Txx, all bins
+     - 50, unsigned
+   * - Txy parts
+     - 51, signed
+   * - G parts
+     - 20, signed (clamped)
+   * - E parts
+     - 47, signed
+   * - Er\ :sup:`2` + Ei\ :sup:`2`
+     - 95, unsigned
+
+Register ring and crossings
+---------------------------
+
+The ring node runs on ``ring_clk``. It passes words with one cycle of latency, takes requests whose hop count reaches zero, and answers every request it takes. The configuration and status registers live in the core domain in one copy, so a readback always shows the value that the core uses, and a reset of one domain cannot make two copies differ. A request crosses by a four-phase handshake. The ring side holds address, data and the write flag stable and raises its request level, the core synchronizes that level, performs the access, and raises its acknowledge with the read data held. The ring side synchronizes the acknowledge, sends the response, and lowers the request, and the core lowers the acknowledge. Held data and read data are qualified crossings, each selected by a synchronized level of the other side.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - each lane
+     - core
+     - write pointer (Gray, 4 bits)
+     - two-flop synchronizer, bus bounded at 900 ps
+   * - core
+     - each lane
+     - read pointer (Gray, 4 bits)
+     - two-flop synchronizer, bus bounded at 900 ps
+   * - each lane
+     - core
+     - buffer entries
+     - qualified by the synchronized write pointer
+   * - each lane
+     - core
+     - flush acknowledge, aligned, overflow
+     - two-flop synchronizers
+   * - core
+     - each lane
+     - flush, arm
+     - two-flop synchronizers
+   * - ring
+     - core
+     - request, and the held write, address and data
+     - synchronizer, and qualified
+   * - core
+     - ring
+     - acknowledge, and the held read data
+     - synchronizer, and qualified
+   * - reset pins
+     - every domain that watches them
+     - ``core_rst_n``, ``lane_rst_nN``, ``ring_rst_n``
+     - two-flop synchronizers
+
+Every synchronizer is an instance of one wrapper, ``synchronizer``, with the stages ``meta`` and ``sync``. Reset pins go through ``reset_synchronizer``. In the constraints every crossing has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, and no clock groups are used. The eight pointer buses are bounded at 900 ps to their first stage and must arrive within 200 ps of each other.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Sinks
+   * - ``core_clk``
+     - ``core_clk``, north, centred
+     - 941.176 ps
+     - all core logic, all SRAMs, read sides, synchronizers into the core
+   * - ``lane_rclk0`` to ``lane_rclk3``
+     - ``lane_rclkN``, west, beside lane N's data pins
+     - 8,138.02 ps
+     - lane N's block lock and write side, its synchronizers
+   * - ``ring_clk``
+     - ``ring_clk``, north
+     - 8,000 ps
+     - ring node
+   * - ``scan_clk`` (shift mode)
+     - all six clock ports
+     - 10,000 ps
+     - every register
+
+Each domain's reset pin is sampled by a two-stage synchronizer and used synchronously, because ASAP7 scan flops have no asynchronous reset. In the functional mode ``func`` every clock is as listed and ``scan_en`` is 0. In the shift mode ``shift`` one clock at 100 MHz drives every clock root and ``scan_en`` is 1. Scan uses 16 chains, balanced and grouped by clock domain, with a lock-up latch wherever a chain passes from one tree to another. No chain ends on a synchronizer's first stage.
+
+Clock gates (``clock_gate``, an ICG cell with its test enable on ``scan_en``) stop the basis generator, the array, the decimators and the spectral unit when they are idle. Each unit keeps a small ungated part that raises its gate's enable before work arrives.
+
+Floorplan
+---------
+
+The four capture SRAMs (20.33 x 166.6 um) stand upright and set the height. The core is one macro height plus a channel of about 7 um at each end, about 181 um, and the die is about 190 um tall. The width follows from 53% utilization of the core by cells and macros. The macros cover 17,231 um\ :sup:`2`. The figures below are recomputed from the first synthesis and stated with the floorplan's run record.
+
+From west to east the regions are the following:
+
+#. Ingress band, about 40 um wide. Four lane slices stacked north to south in pin order, each with its clock pin at the middle of its data pins, its write side, its buffer, and the core-side read logic and synchronizers beside it. The reference delay and the strobe register sit at the south end beside their pins.
+#. Correlation region. The basis SRAM with its pin edge facing the columns, the columns around it, the two matrix SRAMs near the north for the ring, the basis generator to the west and the decimators to the south. The twiddle SRAM stands at the east side of this region with its pins facing west.
+#. Capture group. Two mirrored pairs, feedback banks then reference banks, each pair facing a channel of about 25 um between its two SRAMs, with the backs of the inner two SRAMs together. The butterfly, the bank address logic and the RB unit sit in the channels.
+#. East band, about 15 um wide. Egress and result registers beside their pins, each output driven through a buffer.
+
+SRAM pins are all on one edge (M4), and the SRAMs obstruct M1 to M4 only. Halos keep standard cells at least 2 um from every SRAM, and the tap rule (30 um) holds in every channel. The power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps as the top supply layer and the block's supply pins. Each SRAM's M4 supply pins join the grid through M5 straps over it. Routing uses M1 to M7.
+
+The core clock tree is a trunk from the north pin on M5 to M7 that reaches the west synchronizers, the SRAM clock pins and the east port registers within 350 ps of insertion delay and 80 ps of skew. Port registers on both edges are clocked within 30 ps of the tree's mean arrival, because the port budgets count from that mean. Each lane tree is local to its slice.
+
+Timing budget
+-------------
+
+At the slow corner (0.63 V, 100 C) the core period of 941.2 ps loses 30 ps to setup uncertainty and about 47 ps to the 5% derate on data and clock, and clock-to-output and setup of a flop take about 100 ps. That leaves about 720 ps of logic and wire for a stage between neighbouring registers, and about 630 ps between registers at opposite ends of the tree. The SRAM models are typical-only and are derated by 10%, so their 218 ps clock-to-output becomes about 240 ps, and every SRAM output is registered beside the macro. Multipliers of 12 x 12 and wider take two or three stages.
+
+For static IR drop the SRAMs add 4 mW each (2048 x 39), 3 mW (256 x 128 and 64 x 256) and 1.5 mW each (128 x 64), 25 mW in all. The drop must stay within 3% of the supply on each rail. SLVT cells must stay within 28% of all cells.
