@@ -238,7 +238,7 @@ Release point
    The release point is the core cycle in which the strobe that armed the lanes is seen at the pin plus ``RELEASE_DELAY`` cycles. At the release point each lane's fill is read from its synchronized write pointer. If every fill lies between 2 and 6 words the lanes are released. Otherwise the release is refused: ``REFUSED_COUNT`` is incremented, ``STATUS.RELEASE_REFUSED`` is set, the buffers are flushed, and the block waits for the next strobe to arm again. The fills read at the last release point, refused or not, are in ``LANE_FILL``.
 
 Window
-   A lane's write appears in the core's fill three core cycles after the lane clock edge that writes it, at most. With lane N's first write (entry 0) at time T_N, the fill at the release point R lies between 2 and 6 when R lies between T_N plus one block time plus three core cycles and T_N plus six block times. For all lanes the release point must therefore fall after the latest lane's first write by at least one block time and three core cycles, and before the earliest lane's first write plus six block times. At a lane-to-lane skew of two blocks the window is three block times (about 26 core cycles) wide. The integrator places the release point in its middle with ``RELEASE_DELAY``.
+   A lane's write appears in the core's fill three core cycles after the lane clock edge that writes it, at most. With lane N's first write (entry 0) at time T_N, the fill at the release point R lies between 2 and 6 when R lies between T_N plus one block time plus three core cycles and T_N plus six block times. For all lanes the release point must therefore fall after the latest lane's first write by at least one block time and three core cycles, and before the earliest lane's first write plus six block times. At a lane-to-lane skew of two blocks the window is three block times less three core cycles, about 23 core cycles, wide. The integrator places the release point in its middle with ``RELEASE_DELAY``.
 
 Latency
    The first aligned sample leaves at the egress pins exactly five core cycles after the release point. Counting the cycle that contains the strobe at the pin as cycle 0, the first ``egr_valid`` is high in cycle ``RELEASE_DELAY`` + 5. This holds for every lane skew up to two blocks and after every reset.
@@ -247,7 +247,7 @@ Cadence
    After release the egress cadence is fixed. A phase accumulator adds ``CADENCE_STEP`` (49,152) modulo ``CADENCE_MODULUS`` (53,125) in every core cycle, and each wrap is one egress sample. Numbering the cycle of the first ``egr_valid`` as cycle 0, sample n leaves in cycle ceil(n x ``CADENCE_MODULUS`` / ``CADENCE_STEP``). With the reset values the pattern starts 1, 0, 1, 1, 1. Feedback samples leave in lane order: sample s of each group of eight comes from lane s / 2, upper half first. The first sample is sample 0 of entry 0, that is the first sample of a multiblock.
 
 Later strobes
-   A strobe after the release restarts nothing. At each later strobe's release point the number of samples that have left since the release point is compared with a multiple of 256. A difference of more than two samples sets ``STATUS.STROBE_PHASE``. The strobe period must therefore be a whole number of multiblocks.
+   A strobe after the release restarts nothing. At each later strobe's release point the number of samples that the cadence has released since the release point (counted where the samples are read from the buffers, four or five samples ahead of the pins) is compared with a multiple of 256. A difference of more than two samples sets ``STATUS.STROBE_PHASE``. The strobe period must therefore be a whole number of multiblocks.
 
 Release drop
    A core reset, a lane reset, a loss of lock or alignment on any lane, a buffer overflow (a lane would write a ninth unread block), a buffer underflow (a word is due while a lane's fill is 0), a refused release, or ``CONTROL.ENABLE`` written to 0 drops the release. ``egr_valid`` goes low at once and stays low until the next release. ``STATUS.RELEASE_DROPPED`` is set for every drop after a release, and the cause has its own bit where there is one. All four buffers are flushed on both sides by the restart handshake. Every lane then waits for a new arm, and the batch and capture in progress are abandoned (see below).
@@ -276,14 +276,14 @@ Samples before the release count as zero for the taps of samples n - 1 and n - 2
 
 A batch gives 55 terms. Terms 0 to 44 are sum conj(vi) vj over the batch for 0 <= i <= j <= 8, numbered row by row ((0,0), (0,1) ... (0,8), (1,1) ... (8,8)). Terms 45 to 53 are sum conj(vi) v9 for i = 0 to 8, and term 54 is sum conj(v9) v9. conj(a) b is (ar br + ai bi) + j(ar bi - ai br), computed exactly.
 
-The matrix store has two banks of 128 words of 64 bits. Term t is held as a two's complement sum in word 2t (real) and word 2t + 1 (imaginary). Words 110 to 127 are never written. The active bank accumulates every batch. After ``BATCH_COUNT`` batches since the last swap, at the end of a batch, the banks swap if ``MATRIX_STATUS.READY`` is 0, and ``MATRIX_STATUS.READY`` is then set. While it is 1, the array goes on accumulating into the active bank and the swap waits for the end of the first batch after the host clears it. The first batch after a swap writes its sums instead of adding them. The idle bank is readable through the matrix window, and since a swap needs ``MATRIX_STATUS.READY`` cleared by the host, a readout between setting and clearing it never spans a swap. ``BATCH_CYCLES`` gives the core cycles of the last batch from its first basis read to its last matrix write.
+The matrix store has two banks of 128 words of 64 bits. Term t is held as a two's complement sum in word 2t (real) and word 2t + 1 (imaginary). Words 110 to 127 are never written. The active bank accumulates every batch. After ``BATCH_COUNT`` batches since the last swap, at the end of a batch, the banks swap if ``MATRIX_STATUS.READY`` is 0, and ``MATRIX_STATUS.READY`` is then set. While it is 1, the array goes on accumulating into the active bank and the swap waits for the end of the first batch after the host clears it. The first batch after a core reset or a swap writes its sums instead of adding them. A release drop does not change the count of batches since the last swap. The idle bank is readable through the matrix window, and since a swap needs ``MATRIX_STATUS.READY`` cleared by the host, a readout between setting and clearing it never spans a swap. ``BATCH_CYCLES`` gives the core cycles of the last batch from its first basis read to its last matrix write.
 
 Capture, transform and results
 ------------------------------
 
 Writing 1 to ``CONTROL.CAPTURE`` is a capture command. It is ignored, and sets ``STATUS.COMMAND_IGNORED``, while a capture, transform or result readout is in progress.
 
-Both aligned streams are decimated by 8 in three halfband stages. The decimators restart at each release with zero history. Counting aligned samples from 0 at the release, decimated sample k is produced when input sample 8k + 7 arrives. After a command the capture waits for the first aligned reference sample marked by ``ref_symbol``. If that is input sample m, the capture takes decimated samples k0 to k0 + 4,095 of both streams with k0 = floor(m / 8) + ``CAPTURE_OFFSET``. ``CAPTURE_OFFSET`` must skip the cyclic prefix and the decimators' group delay (about 41 input samples, or 5 decimated samples). A release drop while the capture waits or runs aborts it and sets ``STATUS.CAPTURE_ABORTED``. A new command is then needed.
+Both aligned streams are decimated by 8 in three halfband stages. The decimators restart at each release with zero history. Counting aligned samples from 0 at the release, decimated sample k is produced when input sample 8k + 7 arrives. After a command the capture waits for the first aligned reference sample marked by ``ref_symbol``. If that is input sample m, the capture takes decimated samples k0 to k0 + 4,095 of both streams with k0 = floor(m / 8) + ``CAPTURE_OFFSET``. Decimated sample k is formed from aligned samples 8k - 75 to 8k + 7 and is centred on sample 8k - 34. ``CAPTURE_OFFSET`` must place the inputs of every captured sample inside one symbol, after its cyclic prefix. A release drop while the capture waits or runs aborts it and sets ``STATUS.CAPTURE_ABORTED``. A new command is then needed.
 
 The halfband stages use these coefficients. Each stage forms y[k] = sum h[t] x[2k + 1 - t] over its taps, shifts the sum right arithmetically, and clamps the result to 19 bits.
 

@@ -117,7 +117,7 @@ Cadence
    The egress sample rate is 983.04 MSPS from a 1,062.5 MHz clock, a ratio of exactly 49,152 / 53,125. A phase accumulator of 16 bits adds the step every cycle and wraps at the modulus, and each wrap is one sample valid. It restarts at the modulus less the step, so the first sample is valid in the cycle after the release register, and sample n follows the first by ceil(n x 53,125 / 49,152) cycles. A multiblock of 32 blocks is 256 samples or 276.69 core cycles.
 
 Release window
-   The buffer has eight entries. A lane's fill must lie between 2 and 6 words at the release point, which leaves two words of margin at each end for the synchronizer's delay and for the cadence, which reads its first word at the release. A lane's write appears in the core's fill after at most three core cycles (two synchronizer stages and the clock phase). At a skew of S blocks between the earliest and the latest lane, the fills at the release point differ by S, so the window in which every fill lies in range is 5 - S block times wide less the synchronizer delay. At the full skew of two blocks this is three block times, about 26 core cycles.
+   The buffer has eight entries. A lane's fill must lie between 2 and 6 words at the release point, which leaves two words of margin at each end for the synchronizer's delay and for the cadence, which reads its first word at the release. A lane's write appears in the core's fill after at most three core cycles (two synchronizer stages and the clock phase). At a skew of S blocks between the earliest and the latest lane, the fills at the release point differ by S, so the window in which every fill lies in range is 5 - S block times wide less the synchronizer delay. At the full skew of two blocks this is three block times less three core cycles, about 23 core cycles.
 
 Arm
    Arming reaches each lane through a two-stage synchronizer, so a lane sees it one to two lane cycles after the core raises it. A lane whose multiblock boundary falls inside that uncertainty could start one multiblock later than the others. Its fill would then be far out of range and the release would be refused every time. ``ARM_DELAY`` moves the arm away from the boundaries. The integrator sets it from the lanes' known latency so that the arm reaches every lane at least two lane cycles before its boundary.
@@ -163,7 +163,7 @@ The sums of one batch fit in 31 bits (64 products of at most 2 x 2\ :sup:`22`). 
 Decimators
 ----------
 
-Each stream is decimated by 2 three times by halfband filters with the coefficients of the interface document. The coefficients are constants, so each tap is a sum of shifted copies of its input, and the zero taps of a halfband filter need no adder. Each stage computes only the outputs it keeps. The filters are symmetric with group delays of 3, 5 and 7 samples at their own input rates, so the cascade delays by 3 + 2 x 5 + 4 x 7 = 41 input samples. Each stage's output is clamped to 19 bits. The first stage's shift of 2 against a coefficient sum of 32 scales the input by 8, and the later stages keep that scale.
+Each stream is decimated by 2 three times by halfband filters with the coefficients of the interface document. The coefficients are constants, so each tap is a sum of shifted copies of its input, and the zero taps of a halfband filter need no adder. Each stage computes only the outputs it keeps. The filters are symmetric with group delays of 3, 5 and 7 samples at their own input rates, so the cascade delays by 3 + 2 x 5 + 4 x 7 = 41 input samples. Together the three stages span 83 input samples with a DC gain of exactly 8: decimated sample k uses aligned samples 8k - 75 to 8k + 7. Their accumulators need 22, 29 and 30 bits. Each stage's output is clamped to 19 bits. The first stage's shift of 2 against a coefficient sum of 32 scales the input by 8, and the later stages keep that scale.
 
 Spectral unit
 -------------
