@@ -46,7 +46,7 @@ The minimum lengths cover the far domains' observation of the reset. A core rese
 
 No port takes a transfer while the logic behind it is in reset. The synchronized reset is released two or three cycles of the domain's clock after the pin rises. Until then ``ref_valid``, ``mf_strobe``, ``res_ready``, ring words and lane blocks are ignored. The ring node in addition ignores a packet of which it missed any word: after its reset it waits for one cycle with ``ring_in_valid`` low before it takes a header.
 
-During a core reset ``egr_valid`` and ``res_valid`` are low. During a ring reset ``ring_out_valid`` is low.
+From the second or third clock edge after a reset pin falls until the domain leaves reset, ``egr_valid`` and ``res_valid`` (core reset) or ``ring_out_valid`` (ring reset) are low.
 
 Ports
 -----
@@ -250,10 +250,10 @@ Later strobes
    A strobe after the release restarts nothing. At each later strobe's release point the number of samples that the cadence has released since the release point (counted where the samples are read from the buffers, four or five samples ahead of the pins) is compared with a multiple of 256. A difference of more than two samples sets ``STATUS.STROBE_PHASE``. The strobe period must therefore be a whole number of multiblocks.
 
 Release drop
-   A core reset, a lane reset, a loss of lock or alignment on any lane, a buffer overflow (a lane would write a ninth unread block), a buffer underflow (a word is due while a lane's fill is 0), a refused release, or ``CONTROL.ENABLE`` written to 0 drops the release. ``egr_valid`` goes low at once and stays low until the next release. ``STATUS.RELEASE_DROPPED`` is set for every drop after a release, and the cause has its own bit where there is one. All four buffers are flushed on both sides by the restart handshake. Every lane then waits for a new arm, and the batch and capture in progress are abandoned (see below).
+   A core reset, a lane reset, a loss of lock or alignment on any lane, a buffer overflow (a lane's fill, as the core sees it, reaches 8), a buffer underflow (a word is due while a lane's fill is 0), a refused release, or ``CONTROL.ENABLE`` written to 0 drops the release. ``egr_valid`` goes low at once and stays low until the next release. ``STATUS.RELEASE_DROPPED`` is set for every drop after a release, and the cause has its own bit where there is one. All four buffers are flushed on both sides by the restart handshake. Every lane then waits for a new arm, and the batch and capture in progress are abandoned (see below).
 
 Restart handshake
-   A side in reset would send a pointer that jumps to zero. Each side therefore ignores the other side's pointer from the first synchronized sign of the other side's reset. The core then asserts a flush to all four lanes, each lane sets its write pointer to zero, stops writing and acknowledges, and when all four acknowledgements and zero write pointers are seen the core withdraws the flush and waits for the acknowledgements to fall. Only then can a strobe arm the lanes. The handshake takes about ten lane clock cycles after the last reset ends.
+   A side in reset would send a pointer that jumps to zero. Each side therefore ignores the other side's pointer from the first synchronized sign of the other side's reset. The core then asserts a flush to all four lanes, each lane sets its write pointer to zero, stops writing and acknowledges, and when all four acknowledgements and zero write pointers are seen the core withdraws the flush and waits for the acknowledgements to fall. Only then can a strobe arm the lanes. The handshake ends at most about 11 lane cycles and 6 core cycles after the last reset pin rises.
 
 Reference pairing
    Reference samples are written into a 72-entry delay buffer on every ``ref_valid`` and read on every egress sample. Each reference sample has a multiframe phase, 0 for a sample marked by ``ref_frame`` and one more (modulo 256) for each following sample. Feedback sample 0 after a release is the first sample of a multiframe, and it is paired with the reference sample whose phase is 256 - ``REF_OFFSET`` (modulo 256), that is ``REF_OFFSET`` samples before a multiframe start. Feedback sample n is paired with the reference sample n places after that one. At the release point the newest reference sample written must be between 0 and 64 samples after the paired one, otherwise ``STATUS.REF_WINDOW`` is set and the pairing is undefined. Because writes follow ``ref_valid`` and reads follow the cadence, the distance between them moves by up to two samples. A read of an entry not yet written, or a write over an entry not yet read, sets ``STATUS.REF_DISTANCE``.
@@ -471,7 +471,7 @@ All registers are 16 bits wide and live in the core domain, in one copy. A ring 
      - Set when
    * - 0
      - ``LANE_OVERFLOW``
-     - a lane would write a ninth unread block
+     - a lane's fill, as the core sees it, reached 8
    * - 1
      - ``LANE_UNDERFLOW``
      - a word is due while a lane's fill is 0

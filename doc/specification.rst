@@ -76,7 +76,9 @@ Each lane slice registers its 66-bit block at the west edge on ``lane_rclkN``. B
 
 The lane watches the core's reset pin through a synchronizer of its own and the core's flush and arm levels through two more. While the core is in reset or the flush is high the lane holds its write count at zero and does not write. While the arm is high and the lane is aligned, it waits for the next block with header 10 and writes the block after it into entry 0, then one entry a block.
 
-A write when the fill (write count less the synchronized read count) is 8 is an overflow. The block is not written, and the lane raises its overflow level until the next flush.
+Overflow is detected in the core. The core's view of a lane's fill is at most three core cycles old, while the lane's copy of the read pointer lags by up to four words, so a lane-side test at a fill of 8 would flag releases made at a fill of 6. The core therefore drops the release when a lane's fill reaches 8, a block before any entry can be overwritten. The lane stops writing, and raises its overflow level until the next flush, only when its own fill reaches 12, which is the bound of that lag.
+
+The lane write side has four states. STOPPED is the reset state and is left only by a flush. A flush (or the core's reset seen low) zeroes the write count and leads to IDLE with the acknowledgement raised. IDLE goes to WAITING when the arm is seen and the lane is aligned, and WAITING to WRITING after a marker block in its expected place. WRITING returns to STOPPED when the arm falls, alignment is lost or the lane's own fill reaches 12. The read pointer is used only in WRITING, which can only be reached after a complete flush.
 
 Release path
 ------------
@@ -124,6 +126,8 @@ Arm
 
 Restart handshake
    The core side runs a four-phase handshake after every core reset and release drop. It raises the flush, waits until all four lanes acknowledge and all four synchronized write pointers are zero, lowers the flush, and waits until all acknowledgements fall. The lanes are then idle with zero pointers and wait for the arm. A lane in reset cannot acknowledge, so the handshake completes only after the last reset ends.
+
+   The core side has five states: FLUSH (the reset state, flush raised), DRAIN, WAIT, ARMING and RELEASED. FLUSH goes to DRAIN when no lane reset is seen and all acknowledgements are high with zero pointers, DRAIN to WAIT when all acknowledgements are low, and WAIT to ARMING at a strobe with ``ENABLE`` set and every lane aligned. ARMING raises the arm ``ARM_DELAY`` + 2 cycles after the strobe is at the pin and decides at the release point. A lane reset, a loss of alignment or ``ENABLE`` at 0 sends ARMING or RELEASED back to FLUSH, and so do a fill of 8 or more, a lane's overflow level and an underflow in RELEASED. After the last reset pin rises the handshake takes at most about 11 lane cycles and 6 core cycles.
 
    A side in reset would send a pointer that jumps to zero, and a Gray synchronizer can capture any mixture of old and new bits across such a jump. Each side therefore ignores the other side's pointer from the first synchronized sign of the other side's reset. The core synchronizes each lane's reset pin with two core flops, which takes at most three core cycles (2.8 ns). The lane's own pointer can change no sooner than its own reset synchronizer releases, two lane cycles (16.3 ns) after the pin, so the core always sees the reset first. The lane sees a core reset through two lane flops, up to 24.4 ns, while the core's read pointer jumps within three core cycles. A lane may therefore see a mixed read pointer before it sees the reset. The read pointer serves only the lane's overflow detection, and the lane's overflow level is cleared by the handshake that the core runs after its reset, so the mixed value leaves no trace in the status.
 

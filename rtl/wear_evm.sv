@@ -129,6 +129,7 @@ module wear_evm
       .lane_clk           (lane_clock[lane]),
       .lane_rst_n         (lane_reset_n[lane]),
       .core_rst_n         (core_rst_n),
+      .scan_en            (scan_en),
       .lane_data          (lane_block[lane]),
       .read_pointer_gray  (read_pointer_gray[lane]),
       .flush              (lane_flush),
@@ -193,11 +194,13 @@ module wear_evm
     .ref_symbol         (ref_symbol),
     .ref_offset         (ref_offset),
     .release_start      (release_start),
+    .release_drop       (release_drop),
     .read_sample        (read_sample),
     .sample_ref         (sample_ref),
     .sample_symbol      (sample_symbol),
     .event_distance     (event_ref_distance),
-    .event_window       (event_ref_window)
+    .event_window       (event_ref_window),
+    .scan_en            (scan_en)
   );
 
   egress_port u_egress (

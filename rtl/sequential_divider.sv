@@ -1,0 +1,86 @@
+module sequential_divider (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        start,
+  input  logic [5:0]  top_position,
+  input  logic [5:0]  stop_position,
+  input  logic [95:0] numerator,
+  input  logic [49:0] divisor,
+  output logic        busy,
+  output logic        done,
+  output logic [31:0] quotient,
+  output logic        overflow
+);
+
+  // quotient bits from top_position - 1 down to stop_position, one a cycle;
+  // overflow when the quotient reaches 2^top_position or has a one 32 places
+  // above stop_position
+  logic               checking;
+  logic [5:0]         position;
+  logic [5:0]         stop;
+  logic [49:0]        divisor_q;
+  logic signed [51:0] remainder;
+
+  // only the three starting positions in use are decoded, to avoid a full shifter
+  logic [49:0] initial_remainder;
+
+  always_comb begin
+    case (top_position)
+      6'd19:   initial_remainder = numerator[68:19];
+      6'd41:   initial_remainder = {4'd0, numerator[86:41]};
+      default: initial_remainder = {4'd0, numerator[95:50]};
+    endcase
+  end
+
+  logic last_step;
+  assign last_step = (position == stop);
+
+  logic signed [51:0] trial;
+  logic signed [51:0] shifted;
+  assign shifted = {remainder[50:0], numerator[7'(position)]};
+  assign trial = remainder[51] ? shifted + 52'(divisor_q) : shifted - 52'(divisor_q);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      checking <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        busy <= 1'b1;
+        checking <= 1'b1;
+      end else if (checking) begin
+        checking <= 1'b0;
+        if (!remainder[51] || (stop > position)) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end else if (busy && last_step) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      divisor_q <= divisor;
+      stop <= stop_position;
+      position <= top_position - 6'd1;
+      remainder <= 52'(initial_remainder) - 52'(divisor);
+      quotient <= '0;
+      overflow <= 1'b0;
+    end else if (checking) begin
+      overflow <= !remainder[51];
+    end else if (busy) begin
+      remainder <= trial;
+      quotient <= {quotient[30:0], !trial[51]};
+      if (!trial[51] && (7'(position) >= 7'(stop) + 7'd32)) begin
+        overflow <= 1'b1;
+      end
+      position <= position - 6'd1;
+    end
+  end
+
+endmodule
