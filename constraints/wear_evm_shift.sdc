@@ -1,0 +1,33 @@
+# scan shift clock on every clock root
+create_clock -name scan_clk -period 10000 \
+  [get_ports {core_clk ring_clk lane_rclk0 lane_rclk1 lane_rclk2 lane_rclk3}]
+
+set_clock_uncertainty -setup 200 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# clocks stay ideal until the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the sram models have only a typical view, so they take twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# board drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# every flop shifts its chain in this mode
+set_case_analysis 1 [get_ports scan_en]
+
+# port budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

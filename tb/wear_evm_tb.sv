@@ -1,0 +1,1899 @@
+`timescale 1ns / 1ps
+
+module wear_evm_tb;
+  import wear_evm_pkg::*;
+
+  // register map
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
+  localparam logic [15:0] ADDRESS_RELEASE_DELAY = 16'h0002;
+  localparam logic [15:0] ADDRESS_ARM_DELAY = 16'h0003;
+  localparam logic [15:0] ADDRESS_REF_OFFSET = 16'h0004;
+  localparam logic [15:0] ADDRESS_CADENCE_STEP = 16'h0005;
+  localparam logic [15:0] ADDRESS_CADENCE_MODULUS = 16'h0006;
+  localparam logic [15:0] ADDRESS_CAPTURE_OFFSET = 16'h0007;
+  localparam logic [15:0] ADDRESS_RESULT_SHIFT = 16'h0008;
+  localparam logic [15:0] ADDRESS_BATCH_COUNT = 16'h0009;
+  localparam logic [15:0] ADDRESS_MATRIX_STATUS = 16'h000a;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h000b;
+  localparam logic [15:0] ADDRESS_STATE = 16'h000c;
+  localparam logic [15:0] ADDRESS_REFUSED_COUNT = 16'h000d;
+  localparam logic [15:0] ADDRESS_LANE_FILL = 16'h000e;
+  localparam logic [15:0] ADDRESS_BATCH_CYCLES = 16'h000f;
+  localparam logic [15:0] ADDRESS_BUILD = 16'h0010;
+  localparam logic [15:0] TWIDDLE_WINDOW = 16'h1000;
+  localparam logic [15:0] MATRIX_WINDOW = 16'h2000;
+
+  // control bits
+  localparam logic [15:0] ENABLE = 16'h0001;
+  localparam logic [15:0] CORRELATE = 16'h0002;
+  localparam logic [15:0] CAPTURE = 16'h0004;
+
+  // status bits
+  localparam logic [15:0] RELEASE_REFUSED = 16'h0004;
+  localparam logic [15:0] STROBE_PHASE = 16'h0008;
+  localparam logic [15:0] REF_DISTANCE = 16'h0010;
+  localparam logic [15:0] REF_WINDOW = 16'h0020;
+  localparam logic [15:0] LOCK_LOST = 16'h0040;
+  localparam logic [15:0] RELEASE_DROPPED = 16'h0080;
+  localparam logic [15:0] BATCH_DISCARDED = 16'h0100;
+  localparam logic [15:0] CAPTURE_ABORTED = 16'h0200;
+  localparam logic [15:0] COMMAND_IGNORED = 16'h0400;
+  localparam logic [15:0] RESULT_SATURATED = 16'h0800;
+
+  // state bits
+  localparam logic [15:0] STATE_RELEASED = 16'h0001;
+  localparam logic [15:0] STATE_ALIGNED = 16'h001e;
+  localparam logic [15:0] STATE_ARRAY_BUSY = 16'h0020;
+  localparam logic [15:0] STATE_TRANSFORM = 16'h0080;
+
+  // ring packet types
+  localparam logic [1:0] READ = 2'd0;
+  localparam logic [1:0] WRITE = 2'd1;
+  localparam logic [1:0] RESPONSE = 2'd2;
+  localparam logic [1:0] ERROR = 2'd3;
+
+  // cadence and release settings
+  localparam longint STEP = 49152;
+  localparam longint MODULUS = 53125;
+  localparam int RELEASE_DELAY = 300;
+  localparam int ARM_DELAY = 120;
+  localparam int RESPONSE_CYCLES = 16;
+
+  // minimum reset lengths
+  localparam int CORE_RESET_CYCLES = 36;
+  localparam int LANE_RESET_CYCLES = 4;
+  localparam int RING_RESET_CYCLES = 4;
+
+  // release point positions
+  localparam int MIDDLE = 0;
+  localparam int LOW_EDGE = 1;
+  localparam int HIGH_EDGE = 2;
+  localparam int BELOW_WINDOW = 3;
+  localparam int ABOVE_WINDOW = 4;
+
+  // pins
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic [3:0]  lane_clock;
+  logic [3:0]  lane_reset_n;
+  logic [65:0] lane_data [4];
+  logic        ref_valid;
+  logic [31:0] ref_data;
+  logic        ref_frame;
+  logic        ref_symbol;
+  logic        mf_strobe;
+  logic        egr_valid;
+  logic [31:0] egr_fb;
+  logic [31:0] egr_ref;
+  logic        res_valid;
+  logic        res_ready;
+  logic [8:0]  res_rb;
+  logic [31:0] res_linear;
+  logic [31:0] res_nonlinear;
+  logic        res_last;
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic [15:0] scan_out;
+
+  wear_evm dut (
+    .lane_rclk0     (lane_clock[0]),
+    .lane_rclk1     (lane_clock[1]),
+    .lane_rclk2     (lane_clock[2]),
+    .lane_rclk3     (lane_clock[3]),
+    .lane_rst_n0    (lane_reset_n[0]),
+    .lane_rst_n1    (lane_reset_n[1]),
+    .lane_rst_n2    (lane_reset_n[2]),
+    .lane_rst_n3    (lane_reset_n[3]),
+    .lane_data0     (lane_data[0]),
+    .lane_data1     (lane_data[1]),
+    .lane_data2     (lane_data[2]),
+    .lane_data3     (lane_data[3]),
+    .ref_valid      (ref_valid),
+    .ref_data       (ref_data),
+    .ref_frame      (ref_frame),
+    .ref_symbol     (ref_symbol),
+    .mf_strobe      (mf_strobe),
+    .egr_valid      (egr_valid),
+    .egr_fb         (egr_fb),
+    .egr_ref        (egr_ref),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_rb         (res_rb),
+    .res_linear     (res_linear),
+    .res_nonlinear  (res_nonlinear),
+    .res_last       (res_last),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  // run bookkeeping
+  string  test_name = "workload";
+  int     errors = 0;
+  int     seed = 1;
+  bit     timing_ready = 0;
+  int     latencies [$];
+
+  // clock periods and edge origins in ns
+  real core_period = 0.941176;
+  real lane_period = 8.13802;
+  real ring_period = 8.0;
+  real core_origin = 1.0;
+  real ring_origin = 3.0;
+  real lane_origin [4];
+  real lane_phase [4] = '{0.10, 0.55, 0.80, 0.09};
+
+  longint core_cycle = -1;
+  longint ring_cycle = -1;
+  longint lane_edge [4] = '{-1, -1, -1, -1};
+
+  // case data
+  bit          case_active = 0;
+  logic [31:0] case_config [0:7];
+  logic [64:0] case_aligned [0:65535];
+  logic [127:0] case_twiddle [0:255];
+  logic [63:0] case_matrix [0:127];
+  logic [75:0] case_results [0:272];
+  longint      case_samples = 0;
+  longint      case_block_base = -1000000;
+  longint      case_ref_base = -1000000;
+
+  // lane drivers
+  int lane_offset [4] = '{0, 0, 0, 0};
+  bit lane_headers_valid [4] = '{1, 1, 1, 1};
+
+  // reference driver
+  bit     ref_running = 0;
+  longint ref_index = 0;
+  longint ref_accumulator = 0;
+  longint ref_frame_origin = 0;
+  longint ref_extra_cycle = -1;
+
+  // strobe generator
+  bit strobe_cycles [longint];
+
+  // egress monitor
+  localparam int EGRESS_IDLE = 0;
+  localparam int EGRESS_PLANNED = 1;
+  localparam int EGRESS_LIVE = 2;
+
+  bit          egress_watch = 0;
+  int          egress_state = EGRESS_IDLE;
+  bit          egress_refusal = 0;
+  bit          egress_check_ref = 1;
+  longint      egress_release_cycle = 0;
+  longint      egress_first_cycle = 0;
+  longint      egress_next_cycle = 0;
+  longint      egress_count = 0;
+  longint      egress_fb_base = 0;
+  longint      egress_ref_base = 0;
+  longint      egress_drop_from = -1;
+  longint      egress_drop_by = -1;
+  bit          egress_hold_known = 0;
+  logic [31:0] egress_last_fb = '0;
+  logic [31:0] egress_last_ref = '0;
+  int          egress_mismatches = 0;
+  int          release_number = 0;
+  logic [31:0] egress_log_fb [$];
+  logic [31:0] egress_log_ref [$];
+
+  // batches seen at the egress
+  bit          correlate_on = 0;
+  typedef struct {
+    int     release_number;
+    longint batch;
+    longint terms [110];
+  } batch_t;
+  batch_t      batches [$];
+
+  // result monitor
+  bit          result_watch = 0;
+  int          result_total = 0;
+  int          result_count = 0;
+  int          ready_mode = 0;
+  longint      ready_stall_until = 0;
+  bit          result_stalled = 0;
+  logic [73:0] result_held = '0;
+  longint      first_result_cycle = -1;
+  bit          result_unexpected = 0;
+
+  // ring driver and monitor
+  typedef struct packed {
+    logic        valid;
+    logic        last;
+    logic [15:0] data;
+  } ring_entry_t;
+
+  typedef struct packed {
+    logic [15:0] header;
+    logic [15:0] address;
+    logic [15:0] data;
+  } packet_t;
+
+  ring_entry_t ring_queue [$];
+  longint      ring_sent_cycle = 0;
+  int          ring_sent_count = 0;
+  bit          ring_watch = 0;
+  packet_t     ring_received [$];
+  longint      ring_received_cycle [$];
+  logic [15:0] ring_words [3];
+  int          ring_word_count = 0;
+  int          ring_reset_low = 0;
+
+  // one host process drives every request, so callers only queue and wait
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [15:0] address;
+    logic [15:0] data;
+    int          limit;
+  } request_t;
+
+  request_t host_requests [$];
+  int       host_issued = 0;
+  int       host_done = 0;
+  bit       host_answered = 0;
+  packet_t  host_response = '0;
+  longint   host_latency = 0;
+
+  // expected configuration
+  logic [15:0] control_value = ENABLE;
+  int          ref_offset = 0;
+  int          capture_offset = 0;
+  int          result_shift = 0;
+  int          batch_count = 1;
+
+  // resets
+  real quiet_until = 0.0;
+
+  // release planning
+  int     write_lag = 1;
+  bit     write_lag_known = 0;
+  longint plan_strobe = 0;
+  longint plan_block = 0;
+  bit     plan_refuse = 0;
+  int     plan_fill_min [4];
+  int     plan_fill_max [4];
+  real    plan_first_write [4];
+  real    plan_sample_time = 0.0;
+
+  bit release_status_check = 1;
+
+  // matrix window
+  logic [63:0] matrix_read_words [0:109];
+
+  // The steps are static methods of a class so that Verilator compiles each once. As module tasks they
+  // are copied into every caller, which made the C++ of the testbench take twenty minutes to build.
+  class bench;
+
+    static function void fail(input string message);
+      errors++;
+      if (errors <= 40)
+        $display("BENCH FAIL %s (%0.3f ns, core cycle %0d)", message, $realtime, core_cycle);
+    endfunction
+
+    static function void note(input string message);
+      $display("note: %s (%0.3f ns, core cycle %0d)", message, $realtime, core_cycle);
+    endfunction
+
+    static function real core_edge_time(input longint cycle);
+      return core_origin + cycle * core_period;
+    endfunction
+
+    static function longint core_cycle_at(input real time_ns);
+      return longint'($floor((time_ns - core_origin) / core_period));
+    endfunction
+
+    // feedback and reference streams
+    static function logic [31:0] feedback_sample(input longint sample);
+      longint index;
+      logic [31:0] bits;
+      index = sample - 8 * case_block_base;
+      if (case_active && index >= 0 && index < case_samples)
+        return case_aligned[index][63:32];
+      bits = sample[31:0];
+      return {bits[15:0] ^ 16'h1c3a, bits[31:16] ^ (bits[15:0] * 16'd5)};
+    endfunction
+
+    static function logic [31:0] reference_sample(input longint sample);
+      longint index;
+      logic [31:0] bits;
+      index = sample - case_ref_base;
+      if (case_active && index >= 0 && index < case_samples)
+        return case_aligned[index][31:0];
+      bits = sample[31:0];
+      return {bits[15:0] ^ 16'h9e37, (bits[15:0] * 16'd7) ^ bits[31:16] ^ 16'h4d2b};
+    endfunction
+
+    static function logic reference_mark(input longint sample);
+      longint index;
+      index = sample - case_ref_base;
+      if (case_active && index >= 0 && index < case_samples)
+        return case_aligned[index][64];
+      return 1'b0;
+    endfunction
+
+    static function logic [65:0] lane_block(input int lane, input longint block);
+      logic [1:0] header;
+      longint sample;
+      header = ((block % 32 + 32) % 32 == 31) ? 2'b10 : 2'b01;
+      if (!lane_headers_valid[lane])
+        header = 2'b00;
+      sample = 8 * block + 2 * lane;
+      return {header, feedback_sample(sample), feedback_sample(sample + 1)};
+    endfunction
+
+    static function real lane_block_time(input int lane, input longint block);
+      return lane_origin[lane] + (block + lane_offset[lane]) * lane_period;
+    endfunction
+
+    static function longint reference_newest(input longint cycle);
+      longint index;
+      longint accumulator;
+      index = ref_index - 1;
+      accumulator = ref_accumulator;
+      for (longint c = core_cycle; c <= cycle; c++) begin
+        accumulator += STEP;
+        if (accumulator >= MODULUS) begin
+          accumulator -= MODULUS;
+          index++;
+        end
+      end
+      return index;
+    endfunction
+
+    static function longint due_offset(input longint sample);
+      return (sample * MODULUS + STEP - 1) / STEP;
+    endfunction
+
+    static function void egress_expect_drop(input longint from_cycle, input longint by_cycle);
+      egress_drop_from = from_cycle;
+      egress_drop_by = by_cycle;
+    endfunction
+
+    static function bit egress_drop_allowed(input longint cycle);
+      return egress_drop_from >= 0 && cycle >= egress_drop_from;
+    endfunction
+
+    static function void egress_sample();
+      logic [31:0] expected_fb;
+      logic [31:0] expected_ref;
+      expected_fb = feedback_sample(egress_fb_base + egress_count);
+      expected_ref = reference_sample(egress_ref_base + egress_count);
+      if (egr_fb !== expected_fb || (egress_check_ref && egr_ref !== expected_ref)) begin
+        egress_mismatches++;
+        if (egress_mismatches <= 10)
+          fail($sformatf("egress sample %0d is fb %h ref %h, expected fb %h ref %h",
+                         egress_count, egr_fb, egr_ref, expected_fb, expected_ref));
+      end
+      egress_log_fb.push_back(egr_fb);
+      egress_log_ref.push_back(egr_ref);
+      if (correlate_on && egress_count % 4096 == 63)
+        add_batch(egress_count - 63);
+      egress_count++;
+      egress_next_cycle = egress_first_cycle + due_offset(egress_count);
+    endfunction
+
+    // correlation model
+    static function longint clamp12(input longint value);
+      if (value > 2047)
+        return 2047;
+      if (value < -2048)
+        return -2048;
+      return value;
+    endfunction
+
+    static function void add_batch(input longint first);
+      batch_t batch;
+      longint vr [10];
+      longint vi [10];
+      longint xr;
+      longint xi;
+      longint m2;
+      longint m4;
+      longint index;
+      logic [31:0] x;
+      int t;
+      batch.release_number = release_number;
+      batch.batch = first / 4096;
+      for (int w = 0; w < 110; w++)
+        batch.terms[w] = 0;
+      for (longint n = first; n < first + 64; n++) begin
+        for (int tap = 0; tap < 3; tap++) begin
+          index = n - tap;
+          x = (index < 0) ? 32'h0 : egress_log_ref[index];
+          xr = longint'($signed(x[31:16])) >>> 4;
+          xi = longint'($signed(x[15:0])) >>> 4;
+          m2 = (xr * xr + xi * xi) >>> 11;
+          m4 = (m2 * m2) >>> 11;
+          vr[3 * tap] = xr;
+          vi[3 * tap] = xi;
+          vr[3 * tap + 1] = clamp12((xr * m2) >>> 11);
+          vi[3 * tap + 1] = clamp12((xi * m2) >>> 11);
+          vr[3 * tap + 2] = clamp12((xr * m4) >>> 11);
+          vi[3 * tap + 2] = clamp12((xi * m4) >>> 11);
+        end
+        vr[9] = longint'($signed(egress_log_fb[n][31:16])) >>> 4;
+        vi[9] = longint'($signed(egress_log_fb[n][15:0])) >>> 4;
+        t = 0;
+        for (int i = 0; i < 9; i++)
+          for (int j = i; j < 9; j++) begin
+            batch.terms[2 * t] += vr[i] * vr[j] + vi[i] * vi[j];
+            batch.terms[2 * t + 1] += vr[i] * vi[j] - vi[i] * vr[j];
+            t++;
+          end
+        for (int i = 0; i < 10; i++) begin
+          batch.terms[2 * t] += vr[i] * vr[9] + vi[i] * vi[9];
+          batch.terms[2 * t + 1] += vr[i] * vi[9] - vi[i] * vr[9];
+          t++;
+        end
+      end
+      batches.push_back(batch);
+    endfunction
+
+    static function void ring_push(input logic [15:0] header, input logic [15:0] address, input logic [15:0] data, input bit mark);
+      ring_queue.push_back({1'b1, 1'b0, header});
+      ring_queue.push_back({1'b1, 1'b0, address});
+      ring_queue.push_back({1'b1, mark, data});
+      ring_queue.push_back({1'b0, 1'b0, 16'h0000});
+    endfunction
+
+    static function void ring_push_idle(input int cycles);
+      repeat (cycles) ring_queue.push_back({1'b0, 1'b0, 16'h0000});
+    endfunction
+
+    static function logic [15:0] ring_header(input int hops, input logic [1:0] kind);
+      return {hops[3:0], kind, 10'd0};
+    endfunction
+
+    // first response to an address
+    static function int ring_find_response(input logic [15:0] address, input longint after);
+      for (int i = 0; i < ring_received.size(); i++)
+        if (ring_received[i].header[15:12] == 4'd0 && ring_received[i].header[11] == 1'b1
+            && ring_received[i].address == address && ring_received_cycle[i] > after)
+          return i;
+      return -1;
+    endfunction
+
+    static task ring_request(input logic [1:0] kind, input logic [15:0] address, input logic [15:0] data,
+                                input int limit, output bit answered, output packet_t response, output longint latency);
+      int ticket;
+      ticket = host_issued;
+      host_issued++;
+      host_requests.push_back({kind, address, data, limit});
+      while (host_done <= ticket)
+        @(posedge ring_clk);
+      answered = host_answered;
+      response = host_response;
+      latency = host_latency;
+    endtask
+
+    static task ring_access(input logic [1:0] kind, input logic [15:0] address, input logic [15:0] data, output logic [15:0] value);
+      bit answered;
+      packet_t response;
+      longint latency;
+      ring_request(kind, address, data, RESPONSE_CYCLES, answered, response, latency);
+      value = response.data;
+      if (!answered)
+        fail($sformatf("no response to %s of %h", kind == READ ? "read" : "write", address));
+      else if (response.header[11:10] != RESPONSE)
+        fail($sformatf("response type %0d to %s of %h", response.header[11:10], kind == READ ? "read" : "write", address));
+    endtask
+
+    static task ring_read(input logic [15:0] address, output logic [15:0] value);
+      ring_access(READ, address, 16'h0000, value);
+    endtask
+
+    static task ring_write(input logic [15:0] address, input logic [15:0] data);
+      logic [15:0] value;
+      ring_access(WRITE, address, data, value);
+    endtask
+
+    static task expect_register(input logic [15:0] address, input logic [15:0] expected, input string label);
+      logic [15:0] value;
+      ring_read(address, value);
+      if (value !== expected)
+        fail($sformatf("%s: register %h reads %h, expected %h", label, address, value, expected));
+    endtask
+
+    // status check, then clear
+    static task check_status(input logic [15:0] required, input logic [15:0] allowed, input string label);
+      logic [15:0] value;
+      ring_read(ADDRESS_STATUS, value);
+      if ((value & required) != required)
+        fail($sformatf("%s: STATUS %h lacks %h", label, value, required & ~value));
+      if ((value & ~(required | allowed)) != 0)
+        fail($sformatf("%s: STATUS %h has unexpected bits %h", label, value, value & ~(required | allowed)));
+      if (value != 0)
+        ring_write(ADDRESS_STATUS, value);
+    endtask
+
+    // waits
+    static task core_wait(input longint cycles);
+      repeat (cycles) @(posedge core_clk);
+      #0.1;
+    endtask
+
+    static task core_wait_until(input longint cycle);
+      while (core_cycle < cycle)
+        @(posedge core_clk);
+      #0.1;
+    endtask
+
+    static task wait_until_time(input real time_ns);
+      if (time_ns > $realtime)
+        #(time_ns - $realtime);
+    endtask
+
+    static task configure();
+      ring_write(ADDRESS_RELEASE_DELAY, 16'(RELEASE_DELAY));
+      ring_write(ADDRESS_ARM_DELAY, 16'(ARM_DELAY));
+      ring_write(ADDRESS_REF_OFFSET, 16'(ref_offset));
+      ring_write(ADDRESS_CAPTURE_OFFSET, 16'(capture_offset));
+      ring_write(ADDRESS_RESULT_SHIFT, 16'(result_shift));
+      ring_write(ADDRESS_BATCH_COUNT, 16'(batch_count));
+      ring_write(ADDRESS_CONTROL, control_value);
+    endtask
+
+    static function void hold_quiet(input real time_ns);
+      if (time_ns > quiet_until)
+        quiet_until = time_ns;
+    endfunction
+
+    static function void expect_core_drop();
+      egress_expect_drop(core_cycle, core_cycle + 8);
+      egress_hold_known = 0;
+    endfunction
+
+    // pins change just after a clock edge, so the next cycle is the first one after the reset
+    static task pulse_core_reset(input real length);
+      @(posedge core_clk);
+      #0.1;
+      expect_core_drop();
+      if (result_count < result_total)
+        result_total = result_count;
+      core_rst_n = 1'b0;
+      #(length);
+      core_rst_n = 1'b1;
+      hold_quiet($realtime + 24 * lane_period);
+    endtask
+
+    static task pulse_lane_reset(input int lane, input real length);
+      egress_expect_drop(core_cycle, core_cycle + 12);
+      lane_reset_n[lane] = 1'b0;
+      #(length);
+      lane_reset_n[lane] = 1'b1;
+      hold_quiet($realtime + 24 * lane_period);
+    endtask
+
+    static task pulse_ring_reset(input real length);
+      @(posedge ring_clk);
+      #0.1;
+      ring_rst_n = 1'b0;
+      #(length);
+      ring_rst_n = 1'b1;
+    endtask
+
+    // every reset at its minimum length
+    static task reset_all();
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      lane_reset_n = 4'b0000;
+      fork
+        begin
+          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+          #(core_period / 3.0);
+          core_rst_n = 1'b1;
+        end
+        begin
+          repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+          #(ring_period / 3.0);
+          ring_rst_n = 1'b1;
+        end
+        begin
+          wait_until_time(lane_origin[0] + (LANE_RESET_CYCLES - 0.8) * lane_period);
+          lane_reset_n[0] = 1'b1;
+        end
+        begin
+          wait_until_time(lane_origin[1] + (LANE_RESET_CYCLES - 0.8) * lane_period);
+          lane_reset_n[1] = 1'b1;
+        end
+        begin
+          wait_until_time(lane_origin[2] + (LANE_RESET_CYCLES - 0.8) * lane_period);
+          lane_reset_n[2] = 1'b1;
+        end
+        begin
+          wait_until_time(lane_origin[3] + (LANE_RESET_CYCLES - 0.8) * lane_period);
+          lane_reset_n[3] = 1'b1;
+        end
+      join
+      hold_quiet($realtime + 24 * lane_period);
+      repeat (6) @(posedge ring_clk);
+      ring_watch = 1;
+      egress_watch = 1;
+      result_watch = 1;
+      egress_drop_from = -1;
+      egress_drop_by = -1;
+      #0.1;
+    endtask
+
+    static task wait_aligned();
+      logic [15:0] value;
+      int polls;
+      polls = 0;
+      value = '0;
+      while ((value & STATE_ALIGNED) != STATE_ALIGNED && polls < 400) begin
+        ring_read(ADDRESS_STATE, value);
+        polls++;
+      end
+      if ((value & STATE_ALIGNED) != STATE_ALIGNED)
+        fail($sformatf("lanes not aligned, STATE %h", value));
+    endtask
+
+    static function int writes_by(input real first_write, input real time_ns);
+      if (time_ns < first_write)
+        return 0;
+      return int'($floor((time_ns - first_write) / lane_period)) + 1;
+    endfunction
+
+    static function void predict_fills(input int lag);
+      for (int lane = 0; lane < 4; lane++) begin
+        plan_first_write[lane] = lane_block_time(lane, plan_block) + lag * lane_period;
+        plan_fill_min[lane] = writes_by(plan_first_write[lane] + 3.0 * core_period, plan_sample_time - core_period);
+        plan_fill_max[lane] = writes_by(plan_first_write[lane], plan_sample_time + core_period);
+      end
+    endfunction
+
+    // strobe and reference plan for one release
+    static function void plan_release(input int position, input int distance, input bit use_case);
+      real    latest;
+      real    earliest;
+      real    target;
+      real    arm_time;
+      real    block_start;
+      longint strobe;
+      longint earliest_strobe;
+      longint newest;
+      bit     any_low;
+      bit     any_high;
+      bit     all_inside;
+      earliest_strobe = core_cycle + 40;
+      if (core_cycle_at(quiet_until) + 1 > earliest_strobe)
+        earliest_strobe = core_cycle_at(quiet_until) + 1;
+      plan_block = 32 * ((lane_edge[0] + 64) / 32);
+      forever begin
+        latest = -1.0e30;
+        earliest = 1.0e30;
+        for (int lane = 0; lane < 4; lane++) begin
+          target = lane_block_time(lane, plan_block) + write_lag * lane_period;
+          if (target > latest)
+            latest = target;
+          if (target < earliest)
+            earliest = target;
+        end
+        case (position)
+          LOW_EDGE:
+            strobe = longint'($ceil((latest + lane_period + 4.5 * core_period - core_origin) / core_period));
+          HIGH_EDGE:
+            strobe = longint'($floor((earliest + 6.0 * lane_period - 1.5 * core_period - core_origin) / core_period));
+          BELOW_WINDOW:
+            strobe = longint'($floor((latest + lane_period - 1.5 * core_period - core_origin) / core_period));
+          ABOVE_WINDOW:
+            strobe = longint'($ceil((earliest + 6.0 * lane_period + 4.5 * core_period - core_origin) / core_period));
+          default:
+            strobe = longint'($floor(((latest + lane_period + 3.0 * core_period + earliest + 6.0 * lane_period) / 2.0
+                                      - core_origin) / core_period + 0.5));
+        endcase
+        strobe = strobe - RELEASE_DELAY - 1;
+        if (strobe >= earliest_strobe)
+          break;
+        plan_block += 32;
+      end
+      plan_strobe = strobe;
+      plan_sample_time = core_edge_time(strobe + RELEASE_DELAY + 1);
+
+      // arm well inside the preceding multiblock
+      arm_time = core_edge_time(strobe + ARM_DELAY + 1);
+      for (int lane = 0; lane < 4; lane++) begin
+        block_start = lane_block_time(lane, plan_block);
+        if (arm_time > block_start - 6.0 * lane_period || arm_time < block_start - 26.0 * lane_period)
+          fail($sformatf("bench plan puts the arm %0.1f ns from lane %0d's multiblock boundary", block_start - arm_time, lane));
+      end
+
+      predict_fills(write_lag);
+      any_low = 0;
+      any_high = 0;
+      all_inside = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (plan_fill_max[lane] < 2)
+          any_low = 1;
+        if (plan_fill_min[lane] > 6)
+          any_high = 1;
+        if (plan_fill_min[lane] < 2 || plan_fill_max[lane] > 6)
+          all_inside = 0;
+      end
+      plan_refuse = any_low || any_high;
+      if (!plan_refuse && !all_inside && write_lag_known)
+        fail("bench plan leaves the release outcome open");
+
+      // paired reference sample
+      newest = reference_newest(strobe + RELEASE_DELAY);
+      egress_ref_base = newest - distance;
+      ref_frame_origin = egress_ref_base + ref_offset;
+      egress_fb_base = 8 * plan_block;
+      egress_check_ref = (distance >= 0 && distance <= 64);
+      if (use_case) begin
+        case_block_base = plan_block;
+        case_ref_base = egress_ref_base;
+      end
+
+      release_number++;
+      egress_refusal = plan_refuse;
+      egress_release_cycle = strobe + RELEASE_DELAY;
+      egress_drop_from = -1;
+      egress_drop_by = -1;
+      egress_state = EGRESS_PLANNED;
+      strobe_cycles[strobe] = 1'b1;
+    endfunction
+
+    // lane write lag from the fills
+    static function void calibrate_lag(input logic [15:0] fills);
+      int candidates [$];
+      bit fits;
+      int fill;
+      for (int lag = 0; lag < 4; lag++) begin
+        predict_fills(lag);
+        fits = 1;
+        for (int lane = 0; lane < 4; lane++) begin
+          fill = fills[4 * lane +: 4];
+          if (fill < plan_fill_min[lane] || fill > plan_fill_max[lane])
+            fits = 0;
+        end
+        if (fits)
+          candidates.push_back(lag);
+      end
+      if (candidates.size() == 0) begin
+        fail($sformatf("LANE_FILL %h fits no write lag of 0 to 3 lane cycles", fills));
+        return;
+      end
+      write_lag = candidates[0];
+      write_lag_known = 1;
+      note($sformatf("lanes write entry 0 %0d lane cycles after the block's edge at the pin (LANE_FILL %h)", write_lag, fills));
+      predict_fills(write_lag);
+    endfunction
+
+    // one release and its fills
+    static task do_release(input int position, input int distance, input bit use_case);
+      logic [15:0] fills;
+      logic [15:0] count_before;
+      logic [15:0] count_after;
+      bit          expect_refuse;
+      int          fill;
+      ring_read(ADDRESS_REFUSED_COUNT, count_before);
+      plan_release(position, distance, use_case);
+      expect_refuse = plan_refuse;
+      core_wait_until(plan_strobe + RELEASE_DELAY + 12);
+      ring_read(ADDRESS_LANE_FILL, fills);
+      if (!write_lag_known) begin
+        calibrate_lag(fills);
+        expect_refuse = plan_refuse;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        fill = fills[4 * lane +: 4];
+        if (fill < plan_fill_min[lane] || fill > plan_fill_max[lane])
+          fail($sformatf("lane %0d fill %0d at the release point, expected %0d to %0d",
+                         lane, fill, plan_fill_min[lane], plan_fill_max[lane]));
+      end
+      ring_read(ADDRESS_REFUSED_COUNT, count_after);
+      if (expect_refuse) begin
+        if (count_after != count_before + 1)
+          fail($sformatf("REFUSED_COUNT went from %0d to %0d on a refused release", count_before, count_after));
+        if (release_status_check)
+          check_status(RELEASE_REFUSED, LOCK_LOST, "refused release");
+        hold_quiet($realtime + 24 * lane_period);
+      end else begin
+        if (count_after != count_before)
+          fail($sformatf("REFUSED_COUNT went from %0d to %0d on a good release", count_before, count_after));
+        expect_released("release");
+      end
+    endtask
+
+    // drop by clearing ENABLE
+    static task drop_by_enable();
+      egress_expect_drop(core_cycle, core_cycle + 100000);
+      ring_write(ADDRESS_CONTROL, control_value & ~ENABLE);
+      egress_expect_drop(egress_drop_from, core_cycle + 8);
+      core_wait(10);
+      hold_quiet($realtime + 24 * lane_period);
+      ring_write(ADDRESS_CONTROL, control_value);
+    endtask
+
+    static task settle_after_drop();
+      core_wait(20);
+      egress_drop_from = -1;
+      egress_drop_by = -1;
+    endtask
+
+    // common start of every run
+    static task start_run(input bit lanes_valid);
+      for (int lane = 0; lane < 4; lane++)
+        lane_headers_valid[lane] = lanes_valid;
+      ref_running = 1;
+      reset_all();
+    endtask
+
+    // released and aligned
+    static task expect_released(input string label);
+      logic [15:0] value;
+      ring_read(ADDRESS_STATE, value);
+      if ((value & (STATE_RELEASED | STATE_ALIGNED)) != (STATE_RELEASED | STATE_ALIGNED))
+        fail($sformatf("%s: STATE %h", label, value));
+    endtask
+
+    static task read_matrix();
+      logic [15:0] value;
+      for (int word = 0; word < 110; word++)
+        for (int part = 0; part < 4; part++) begin
+          ring_read(MATRIX_WINDOW + 16'(word * 4 + part), value);
+          matrix_read_words[word][16 * part +: 16] = value;
+        end
+    endtask
+
+    static function void model_bank(input int first, input int last, output longint sums [110]);
+      for (int w = 0; w < 110; w++)
+        sums[w] = 0;
+      for (int b = first; b <= last; b++)
+        for (int w = 0; w < 110; w++)
+          sums[w] += batches[b].terms[w];
+    endfunction
+
+    static function void compare_matrix(input longint expected [110], input string label);
+      int mismatches;
+      mismatches = 0;
+      for (int w = 0; w < 110; w++)
+        if (matrix_read_words[w] !== 64'(expected[w])) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("%s: matrix word %0d reads %h, expected %h", label, w, matrix_read_words[w], 64'(expected[w])));
+        end
+      if (mismatches > 4)
+        fail($sformatf("%s: %0d matrix words differ", label, mismatches));
+    endfunction
+
+    static task wait_matrix_ready(input longint limit);
+      logic [15:0] value;
+      longint deadline;
+      deadline = core_cycle + limit;
+      value = '0;
+      while (value[0] !== 1'b1 && core_cycle < deadline)
+        ring_read(ADDRESS_MATRIX_STATUS, value);
+      if (value[0] !== 1'b1)
+        fail("MATRIX_STATUS.READY never set");
+    endtask
+
+    // figures
+    static task print_build_figures();
+      logic [15:0] value;
+      ring_read(ADDRESS_BATCH_CYCLES, value);
+      $display("FIGURE batch_cycles %0d", value);
+      if (value == 0 || value > 4096 / MAC_COLUMNS)
+        fail($sformatf("BATCH_CYCLES %0d outside 1 to %0d", value, 4096 / MAC_COLUMNS));
+      ring_read(ADDRESS_BUILD, value);
+      $display("FIGURE columns %0d", value[2:0]);
+      if (value != 16'(MAC_COLUMNS))
+        fail($sformatf("BUILD %h, expected %0d columns", value, MAC_COLUMNS));
+    endtask
+
+    // case files
+    static function bit file_exists(input string path);
+      int handle;
+      handle = $fopen(path, "r");
+      if (handle == 0)
+        return 0;
+      $fclose(handle);
+      return 1;
+    endfunction
+
+    static task load_case(input string name);
+      string folder;
+      longint mark;
+      folder = {"tests/cases/", name, "/"};
+      if (!file_exists({folder, "config.hex"}) || !file_exists({folder, "aligned.hex"}) || !file_exists({folder, "twiddle.hex"})
+          || !file_exists({folder, "matrix.hex"}) || !file_exists({folder, "results.hex"})) begin
+        fail({"missing scenario files in ", folder});
+        return;
+      end
+      $readmemh({folder, "config.hex"}, case_config);
+      case_samples = case_config[4];
+      if (case_samples < 1 || case_samples > 65536) begin
+        fail($sformatf("scenario %s has %0d samples", name, case_samples));
+        case_samples = 0;
+        return;
+      end
+      $readmemh({folder, "aligned.hex"}, case_aligned, 0, int'(case_samples) - 1);
+      $readmemh({folder, "twiddle.hex"}, case_twiddle);
+      $readmemh({folder, "matrix.hex"}, case_matrix);
+      $readmemh({folder, "results.hex"}, case_results);
+      mark = -1;
+      for (longint n = 0; n < case_samples && mark < 0; n++)
+        if (case_aligned[n][64])
+          mark = n;
+      if (mark != longint'(case_config[7]))
+        fail($sformatf("scenario %s marks sample %0d first, config says %0d", name, mark, case_config[7]));
+      ref_offset = case_config[0];
+      capture_offset = case_config[1];
+      result_shift = case_config[2];
+      batch_count = case_config[3];
+      case_active = 1;
+      note($sformatf("scenario %s: %0d samples, REF_OFFSET %0d, CAPTURE_OFFSET %0d, RESULT_SHIFT %0d, BATCH_COUNT %0d, mark at %0d",
+                     name, case_samples, ref_offset, capture_offset, result_shift, batch_count, mark));
+    endtask
+
+    static task load_twiddles(input logic [127:0] table_words [0:255]);
+      for (int word = 0; word < 256; word++)
+        for (int part = 0; part < 8; part++)
+          ring_write(TWIDDLE_WINDOW + 16'(word * 8 + part), table_words[word][16 * part +: 16]);
+    endtask
+
+    // capture command
+    static task capture_command(input longint mark);
+      ring_write(ADDRESS_CONTROL, control_value | CAPTURE);
+      if (egress_state != EGRESS_LIVE || egress_count + 40 > mark)
+        fail($sformatf("capture command took effect at egress sample %0d, too close to the mark at %0d", egress_count, mark));
+    endtask
+
+    static task wait_results(input longint limit);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (result_count < result_total && core_cycle < deadline)
+        core_wait(200);
+      if (result_count < result_total)
+        fail($sformatf("%0d of %0d results after %0d core cycles", result_count, result_total, limit));
+    endtask
+
+    static function void print_latency();
+      int worst;
+      if (latencies.size() == 0)
+        return;
+      worst = latencies[0];
+      foreach (latencies[i])
+        if (latencies[i] != latencies[0]) begin
+          fail($sformatf("release latency %0d differs from %0d", latencies[i], latencies[0]));
+          if (latencies[i] > worst)
+            worst = latencies[i];
+        end
+      $display("FIGURE release_latency %0d", worst);
+    endfunction
+
+    // spectral scenario
+    static task run_scenario(input string name, input bit workload);
+      longint sums [110];
+      longint mark;
+      longint first_egress;
+      longint samples;
+      longint cycles;
+      logic [15:0] value;
+      load_case(name);
+      if (!case_active)
+        return;
+      mark = case_config[7];
+      start_run(1);
+      control_value = ENABLE | CORRELATE;
+      correlate_on = 1;
+      configure();
+      load_twiddles(case_twiddle);
+      wait_aligned();
+      result_total = 273;
+      do_release(MIDDLE, 32, 1);
+      capture_command(mark);
+      expect_released("scenario release");
+
+      wait_matrix_ready(40000);
+      read_matrix();
+      for (int w = 0; w < 110; w++)
+        sums[w] = longint'(case_matrix[w]);
+      compare_matrix(sums, {name, " matrix against matrix.hex"});
+      if (batches.size() >= batch_count) begin
+        model_bank(0, batch_count - 1, sums);
+        for (int w = 0; w < 110; w++)
+          if (64'(sums[w]) !== case_matrix[w]) begin
+            fail($sformatf("testbench correlation model disagrees with matrix.hex at word %0d", w));
+            break;
+          end
+      end else
+        fail("fewer batches seen at the egress than BATCH_COUNT");
+
+      wait_results(250000);
+      if (workload) begin
+        first_egress = egress_first_cycle;
+        samples = egress_count;
+        cycles = core_cycle - first_egress;
+        $display("egress: %0d samples in %0d core cycles, %0.6f a cycle (%0.6f expected), %0.2f MSPS",
+                 samples, cycles, real'(samples) / real'(cycles), real'(STEP) / real'(MODULUS),
+                 real'(samples) / (real'(cycles) * core_period) * 1000.0);
+        if (egress_state != EGRESS_LIVE)
+          fail("egress stopped during the workload");
+        $display("FIGURE egress_samples %0d", samples);
+        $display("FIGURE egress_cycles %0d", cycles);
+      end
+      print_build_figures();
+      check_status(case_config[5] != 0 ? RESULT_SATURATED : 16'h0000, 16'h0000, {name, " final status"});
+      ring_read(ADDRESS_MATRIX_STATUS, value);
+      if (value[0] !== 1'b1)
+        fail("MATRIX_STATUS.READY cleared without a write");
+    endtask
+
+    // lane skews and window edges
+    static task run_skew();
+      int offsets [3][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 1}, '{0, 1, 1, 2}};
+      int positions [5] = '{MIDDLE, LOW_EDGE, HIGH_EDGE, BELOW_WINDOW, ABOVE_WINDOW};
+      string position_names [5] = '{"in the middle of the window", "at its low edge", "at its high edge",
+                                    "just below it", "just above it"};
+      logic [15:0] value;
+      start_run(1);
+      control_value = ENABLE;
+      configure();
+      wait_aligned();
+      do_release(MIDDLE, 32, 0);
+      core_wait(600);
+      for (int skew = 0; skew < 3; skew++) begin
+        egress_expect_drop(core_cycle, core_cycle + 100000);
+        ring_write(ADDRESS_CONTROL, 16'h0000);
+        core_wait(20);
+        lane_reset_n = 4'b0000;
+        for (int lane = 0; lane < 4; lane++)
+          lane_offset[lane] = offsets[skew][lane];
+        #(LANE_RESET_CYCLES * lane_period);
+        lane_reset_n = 4'b1111;
+        hold_quiet($realtime + 24 * lane_period);
+        check_status(16'h0000, RELEASE_DROPPED | LOCK_LOST, "skew change");
+        ring_write(ADDRESS_CONTROL, control_value);
+        wait_aligned();
+        settle_after_drop();
+        foreach (positions[p]) begin
+          note($sformatf("skew %0d blocks, release point %s", skew, position_names[p]));
+          do_release(positions[p], 32, 0);
+          if (!plan_refuse) begin
+            core_wait(400);
+            check_status(16'h0000, 16'h0000, "released");
+            drop_by_enable();
+            check_status(RELEASE_DROPPED, 16'h0000, "drop by ENABLE");
+            settle_after_drop();
+          end
+        end
+      end
+      ring_write(ADDRESS_REFUSED_COUNT, 16'h0000);
+      expect_register(ADDRESS_REFUSED_COUNT, 16'h0000, "REFUSED_COUNT cleared");
+    endtask
+
+    // resets
+    static task core_reset_then_access(input real length);
+      bit answered;
+      packet_t response;
+      longint latency;
+      pulse_core_reset(length);
+      ref_extra_cycle = core_cycle;
+      strobe_cycles[core_cycle] = 1'b1;
+      ring_request(READ, ADDRESS_CONTROL, 16'h0000, 64, answered, response, latency);
+      if (!answered)
+        fail("no response to a read right after a core reset");
+      else if (response.header[11:10] == RESPONSE && response.data != 16'h0000)
+        fail($sformatf("CONTROL reads %h right after a core reset", response.data));
+      else if (response.header[11:10] == ERROR && response.data != 16'h0000)
+        fail("error response with nonzero data");
+      expect_register(ADDRESS_CONTROL, 16'h0000, "CONTROL after a core reset");
+      expect_register(ADDRESS_REF_OFFSET, 16'h0000, "REF_OFFSET after a core reset");
+      expect_register(ADDRESS_RELEASE_DELAY, 16'h0000, "RELEASE_DELAY after a core reset");
+      check_status(16'h0000, 16'h0000, "after a core reset");
+      configure();
+    endtask
+
+    static task ring_reset_then_access(input real length);
+      bit answered;
+      packet_t response;
+      longint latency;
+      pulse_ring_reset(length);
+      ring_request(READ, ADDRESS_ID, 16'h0000, 24, answered, response, latency);
+      if (answered)
+        fail("the ring node answered a request whose header came before its reset ended");
+      ring_received.delete();
+      ring_received_cycle.delete();
+      expect_register(ADDRESS_ID, 16'h5745, "ID after a ring reset");
+      expect_register(ADDRESS_REF_OFFSET, 16'(ref_offset), "REF_OFFSET after a ring reset");
+      expect_register(ADDRESS_RELEASE_DELAY, 16'(RELEASE_DELAY), "RELEASE_DELAY after a ring reset");
+      expect_register(ADDRESS_CONTROL, control_value, "CONTROL after a ring reset");
+    endtask
+
+    static task rerelease(input string label, input bit after_lane_reset);
+      if (after_lane_reset)
+        check_status(RELEASE_DROPPED, LOCK_LOST, label);
+      wait_aligned();
+      settle_after_drop();
+      do_release(MIDDLE, 32, 0);
+      core_wait(300);
+      check_status(16'h0000, 16'h0000, {label, ", new release"});
+    endtask
+
+    static task run_resets();
+      real at;
+      longint word;
+      start_run(1);
+      ref_offset = 5;
+      control_value = ENABLE;
+      configure();
+      wait_aligned();
+      do_release(MIDDLE, 32, 0);
+      core_wait(1500);
+
+      // each reset alone in mid-traffic
+      note("core reset in mid-traffic");
+      core_reset_then_access(3.0 * CORE_RESET_CYCLES * core_period);
+      rerelease("core reset", 0);
+      core_wait(800);
+      note("ring reset in mid-traffic");
+      ring_reset_then_access(3.0 * RING_RESET_CYCLES * ring_period);
+      core_wait(800);
+      check_status(16'h0000, 16'h0000, "ring reset");
+      for (int lane = 0; lane < 4; lane++) begin
+        note($sformatf("lane %0d reset in mid-traffic", lane));
+        pulse_lane_reset(lane, 3.0 * LANE_RESET_CYCLES * lane_period);
+        rerelease($sformatf("lane %0d reset", lane), 1);
+        core_wait(500);
+      end
+
+      // minimum lengths, alone and together
+      note("resets at minimum length");
+      core_reset_then_access(CORE_RESET_CYCLES * core_period);
+      rerelease("minimum core reset", 0);
+      ring_reset_then_access(RING_RESET_CYCLES * ring_period);
+      core_wait(300);
+      for (int lane = 0; lane < 4; lane++) begin
+        pulse_lane_reset(lane, LANE_RESET_CYCLES * lane_period);
+        rerelease($sformatf("minimum lane %0d reset", lane), 1);
+      end
+      expect_core_drop();
+      egress_drop_by = core_cycle + 12;
+      result_total = result_count;
+      fork
+        begin
+          core_rst_n = 1'b0;
+          #(CORE_RESET_CYCLES * core_period);
+          core_rst_n = 1'b1;
+        end
+        begin
+          ring_rst_n = 1'b0;
+          #(RING_RESET_CYCLES * ring_period);
+          ring_rst_n = 1'b1;
+        end
+        begin
+          lane_reset_n = 4'b0000;
+          #(LANE_RESET_CYCLES * lane_period);
+          lane_reset_n = 4'b1111;
+        end
+      join
+      hold_quiet($realtime + 24 * lane_period);
+      repeat (4) @(posedge ring_clk);
+      #0.1;
+      expect_register(ADDRESS_CONTROL, 16'h0000, "CONTROL after all resets");
+      check_status(16'h0000, LOCK_LOST, "all resets together");
+      configure();
+      rerelease("all resets together", 0);
+
+      // lane reset swept over a write pointer transfer
+      for (int offset = 0; offset < 9; offset++) begin
+        at = lane_origin[0] + (lane_edge[0] + 2) * lane_period + (offset + 0.35) * core_period;
+        wait_until_time(at);
+        note($sformatf("lane 0 reset %0d core cycles after a lane edge", offset));
+        pulse_lane_reset(0, LANE_RESET_CYCLES * lane_period);
+        rerelease($sformatf("swept lane reset %0d", offset), 1);
+      end
+
+      // core reset swept over a word read
+      for (int offset = 0; offset < 9; offset++) begin
+        word = egress_count / 8 + 20;
+        core_wait_until(egress_first_cycle + due_offset(8 * word) - 4 + offset);
+        #(0.3 * core_period);
+        note($sformatf("core reset %0d core cycles around a word read", offset));
+        core_reset_then_access(CORE_RESET_CYCLES * core_period);
+        rerelease($sformatf("swept core reset %0d", offset), 0);
+      end
+    endtask
+
+    // ring and registers
+    static task run_ring();
+      logic [15:0] value;
+      bit answered;
+      packet_t response;
+      longint latency;
+      longint sums [110];
+      int passing;
+      logic [15:0] writable [9] = '{ADDRESS_RELEASE_DELAY, ADDRESS_ARM_DELAY, ADDRESS_REF_OFFSET, ADDRESS_CADENCE_STEP,
+                                    ADDRESS_CADENCE_MODULUS, ADDRESS_CAPTURE_OFFSET, ADDRESS_RESULT_SHIFT,
+                                    ADDRESS_BATCH_COUNT, ADDRESS_CONTROL};
+      logic [15:0] masks [9] = '{16'h03ff, 16'h03ff, 16'h003f, 16'hffff, 16'hffff, 16'h1fff, 16'h003f, 16'h00ff, 16'h0003};
+      logic [15:0] resets [9] = '{16'h0000, 16'h0000, 16'h0000, 16'd49152, 16'd53125, 16'h0000, 16'h0000, 16'h0001, 16'h0000};
+      logic [15:0] patterns [3] = '{16'hffff, 16'ha5a5, 16'h5a5a};
+      logic [15:0] unmapped [8] = '{16'h0011, 16'h00ff, 16'h0800, 16'h0fff, 16'h1800, 16'h2200, 16'h8000, 16'hffff};
+      start_run(0);
+
+      // reset values, lanes unlocked
+      expect_register(ADDRESS_ID, 16'h5745, "ID");
+      for (int r = 0; r < 9; r++)
+        expect_register(writable[r], resets[r], "reset value");
+      expect_register(ADDRESS_MATRIX_STATUS, 16'h0000, "MATRIX_STATUS reset value");
+      expect_register(ADDRESS_STATUS, 16'h0000, "STATUS reset value");
+      expect_register(ADDRESS_STATE, 16'h0000, "STATE reset value");
+      expect_register(ADDRESS_REFUSED_COUNT, 16'h0000, "REFUSED_COUNT reset value");
+      expect_register(ADDRESS_LANE_FILL, 16'h0000, "LANE_FILL reset value");
+      expect_register(ADDRESS_BATCH_CYCLES, 16'h0000, "BATCH_CYCLES reset value");
+      expect_register(ADDRESS_BUILD, 16'(MAC_COLUMNS), "BUILD");
+
+      // write and read back, capture bit aside
+      for (int r = 0; r < 9; r++)
+        foreach (patterns[p]) begin
+          value = patterns[p];
+          if (writable[r] == ADDRESS_CONTROL)
+            value = value & ~CAPTURE;
+          ring_access(WRITE, writable[r], value, value);
+          if (value !== (patterns[p] & masks[r] & (writable[r] == ADDRESS_CONTROL ? ~CAPTURE : 16'hffff)))
+            fail($sformatf("write response of %h shows %h", writable[r], value));
+          expect_register(writable[r], patterns[p] & masks[r], "read back");
+        end
+      for (int r = 0; r < 9; r++)
+        ring_write(writable[r], resets[r]);
+      ring_write(ADDRESS_ID, 16'h1234);
+      expect_register(ADDRESS_ID, 16'h5745, "ID after a write");
+      ring_write(ADDRESS_BUILD, 16'h0000);
+      expect_register(ADDRESS_BUILD, 16'(MAC_COLUMNS), "BUILD after a write");
+
+      // unmapped addresses and the write-only twiddle window
+      foreach (unmapped[u]) begin
+        ring_access(WRITE, unmapped[u], 16'hffff, value);
+        expect_register(unmapped[u], 16'h0000, "unmapped address");
+      end
+      expect_register(TWIDDLE_WINDOW + 16'h0123, 16'h0000, "twiddle window read");
+
+      // packets for other nodes
+      for (int hops = 0; hops < 4; hops++) begin
+        if (hops == 1)
+          continue;
+        ring_push(ring_header(hops, WRITE), ADDRESS_REF_OFFSET, 16'h0015, 0);
+        repeat (24) @(posedge ring_clk);
+        if (ring_received.size() != 1)
+          fail($sformatf("%0d packets came out for a request with hop count %0d", ring_received.size(), hops));
+        else if (ring_received[0] != {ring_header(hops == 0 ? 0 : hops - 1, WRITE), ADDRESS_REF_OFFSET, 16'h0015})
+          fail($sformatf("request with hop count %0d came out as %h", hops, ring_received[0]));
+        ring_received.delete();
+        ring_received_cycle.delete();
+      end
+      expect_register(ADDRESS_REF_OFFSET, 16'h0000, "REF_OFFSET after requests for other nodes");
+      ring_push(ring_header(0, RESPONSE), 16'h7e00, 16'hbeef, 0);
+      repeat (12) @(posedge ring_clk);
+      if (ring_received.size() != 1 || ring_received[0] != {ring_header(0, RESPONSE), 16'h7e00, 16'hbeef})
+        fail("a second node's response did not pass unchanged");
+      ring_received.delete();
+      ring_received_cycle.delete();
+
+      // a packet meeting a response
+      for (int gap = 0; gap < 20; gap++) begin
+        ring_push(ring_header(1, READ), ADDRESS_ID, 16'h0000, 1);
+        ring_push_idle(gap);
+        ring_push(ring_header(0, RESPONSE), 16'h7e00 + 16'(gap), 16'(gap), 0);
+        repeat (40) @(posedge ring_clk);
+        passing = 0;
+        foreach (ring_received[i]) begin
+          if (ring_received[i] == {ring_header(0, RESPONSE), ADDRESS_ID, 16'h5745})
+            passing += 1;
+          else if (ring_received[i] == {ring_header(0, RESPONSE), 16'h7e00 + 16'(gap), 16'(gap)})
+            passing += 16;
+          else
+            fail($sformatf("unexpected ring packet %h with a passing packet %0d cycles after a request", ring_received[i], gap));
+        end
+        if (passing != 17)
+          fail($sformatf("response and passing packet %0d cycles apart did not both come out once", gap));
+        ring_received.delete();
+        ring_received_cycle.delete();
+      end
+
+      // sticky bits
+      for (int lane = 0; lane < 4; lane++)
+        lane_headers_valid[lane] = 1;
+      control_value = ENABLE;
+      ref_offset = 9;
+      configure();
+      wait_aligned();
+      do_release(MIDDLE, 32, 0);
+      core_wait(200);
+      drop_by_enable();
+      settle_after_drop();
+      release_status_check = 0;
+      do_release(BELOW_WINDOW, 32, 0);
+      do_release(ABOVE_WINDOW, 32, 0);
+      release_status_check = 1;
+      expect_register(ADDRESS_REFUSED_COUNT, 16'd2, "REFUSED_COUNT after two refusals");
+      ring_write(ADDRESS_STATUS, 16'h0000);
+      expect_register(ADDRESS_STATUS, RELEASE_REFUSED | RELEASE_DROPPED, "STATUS after writing 0");
+      ring_write(ADDRESS_STATUS, RELEASE_REFUSED);
+      expect_register(ADDRESS_STATUS, RELEASE_DROPPED, "STATUS after clearing one bit");
+      ring_write(ADDRESS_STATUS, 16'hffff);
+      expect_register(ADDRESS_STATUS, 16'h0000, "STATUS after clearing all");
+      ring_write(ADDRESS_REFUSED_COUNT, 16'h0001);
+      expect_register(ADDRESS_REFUSED_COUNT, 16'h0000, "REFUSED_COUNT after a write");
+
+      // matrix readout while batches run
+      control_value = ENABLE | CORRELATE;
+      correlate_on = 1;
+      ring_write(ADDRESS_CONTROL, control_value);
+      batches.delete();
+      do_release(MIDDLE, 32, 0);
+      wait_matrix_ready(20000);
+      read_matrix();
+      if (batches.size() == 0 || batches[0].release_number != release_number || batches[0].batch != 0)
+        fail("no batch 0 seen at the egress");
+      else begin
+        model_bank(0, 0, sums);
+        compare_matrix(sums, "idle bank after the first swap");
+      end
+      print_build_figures();
+      ring_write(ADDRESS_MATRIX_STATUS, 16'h0001);
+      expect_register(ADDRESS_MATRIX_STATUS, 16'h0000, "MATRIX_STATUS after clearing");
+
+      // ring reset during a release
+      ring_reset_then_access(RING_RESET_CYCLES * ring_period);
+      core_wait(500);
+      check_status(16'h0000, 16'h0000, "ring reset during a release");
+
+      // error responses during a core reset
+      expect_core_drop();
+      result_total = result_count;
+      core_rst_n = 1'b0;
+      repeat (6) @(posedge ring_clk);
+      ring_request(WRITE, ADDRESS_REF_OFFSET, 16'h0021, RESPONSE_CYCLES, answered, response, latency);
+      if (!answered || response.header[11:10] != ERROR || response.data != 16'h0000)
+        fail($sformatf("write during a core reset answered %0d with %h", answered, response));
+      ring_request(READ, ADDRESS_ID, 16'h0000, RESPONSE_CYCLES, answered, response, latency);
+      if (!answered || response.header[11:10] != ERROR || response.data != 16'h0000)
+        fail($sformatf("read during a core reset answered %0d with %h", answered, response));
+      core_rst_n = 1'b1;
+      hold_quiet($realtime + 24 * lane_period);
+      repeat (8) @(posedge ring_clk);
+      expect_register(ADDRESS_REF_OFFSET, 16'h0000, "REF_OFFSET after a write during a core reset");
+      expect_register(ADDRESS_CONTROL, 16'h0000, "CONTROL after a core reset");
+
+      // core reset during a request
+      ring_push(ring_header(1, READ), ADDRESS_ID, 16'h0000, 1);
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      core_rst_n = 1'b0;
+      repeat (40) @(posedge ring_clk);
+      core_rst_n = 1'b1;
+      if (ring_received.size() != 1 || ring_received[0].header[11] != 1'b1 || ring_received[0].address != ADDRESS_ID)
+        fail("a request that met a core reset got no single response");
+      ring_received.delete();
+      ring_received_cycle.delete();
+      hold_quiet($realtime + 24 * lane_period);
+      repeat (8) @(posedge ring_clk);
+
+      // core reset alone
+      ref_offset = 37;
+      configure();
+      expect_register(ADDRESS_REF_OFFSET, 16'd37, "REF_OFFSET programmed");
+      pulse_core_reset(CORE_RESET_CYCLES * core_period);
+      repeat (8) @(posedge ring_clk);
+      for (int r = 0; r < 9; r++)
+        expect_register(writable[r], resets[r], "after a core reset");
+      check_status(16'h0000, 16'h0000, "after a core reset");
+      configure();
+      wait_aligned();
+      settle_after_drop();
+      do_release(MIDDLE, 32, 0);
+      core_wait(300);
+    endtask
+
+    // reference pairing and strobes
+    static task run_reference();
+      real multiframe;
+      int outside [2] = '{80, -10};
+      start_run(1);
+      multiframe = 256.0 * MODULUS / STEP;
+      control_value = ENABLE;
+      ref_offset = 0;
+      configure();
+      wait_aligned();
+      do_release(MIDDLE, 5, 0);
+      for (int k = 1; k <= 40; k++)
+        strobe_cycles[plan_strobe + longint'($floor(2.0 * k * multiframe + 0.5))] = 1'b1;
+      core_wait_until(plan_strobe + longint'(81.0 * multiframe));
+      check_status(16'h0000, 16'h0000, "offset 0 with periodic strobes");
+      strobe_cycles[plan_strobe + longint'($floor(82.5 * multiframe))] = 1'b1;
+      core_wait_until(plan_strobe + longint'(82.5 * multiframe) + RELEASE_DELAY + 20);
+      check_status(STROBE_PHASE, 16'h0000, "misplaced strobe");
+      core_wait(2000);
+
+      drop_by_enable();
+      check_status(RELEASE_DROPPED, 16'h0000, "drop before offset 63");
+      ref_offset = 63;
+      ring_write(ADDRESS_REF_OFFSET, 16'(ref_offset));
+      settle_after_drop();
+      do_release(MIDDLE, 59, 0);
+      core_wait(25000);
+      check_status(16'h0000, 16'h0000, "offset 63");
+
+      foreach (outside[i]) begin
+        drop_by_enable();
+        check_status(RELEASE_DROPPED, 16'h0000, "drop before the window case");
+        settle_after_drop();
+        do_release(MIDDLE, outside[i], 0);
+        core_wait(600);
+        check_status(REF_WINDOW, REF_DISTANCE, "paired sample outside the buffer");
+      end
+      drop_by_enable();
+      egress_check_ref = 1;
+      check_status(RELEASE_DROPPED, 16'h0000, "drop after the window case");
+      settle_after_drop();
+      do_release(MIDDLE, 40, 0);
+      core_wait(3000);
+      check_status(16'h0000, 16'h0000, "offset 63 again");
+    endtask
+
+    // requests that meet
+    static task run_collisions(input string name);
+      longint sums [110];
+      longint mark;
+      longint lane_drop_at;
+      longint batch;
+      logic [15:0] value;
+      logic [15:0] state;
+      bit answered;
+      packet_t response;
+      longint latency;
+      longint transform_seen;
+      longint gap_sample;
+      load_case(name);
+      if (!case_active)
+        return;
+      mark = case_config[7];
+      batch_count = 1;
+      start_run(1);
+      control_value = ENABLE | CORRELATE;
+      correlate_on = 1;
+      configure();
+      load_twiddles(case_twiddle);
+      wait_aligned();
+
+      // capture aborted by a lane reset
+      do_release(MIDDLE, 32, 1);
+      capture_command(mark);
+      wait_matrix_ready(20000);
+      core_wait_until(egress_first_cycle + due_offset(mark + 100));
+      ring_write(ADDRESS_CONTROL, control_value | CAPTURE);
+      lane_drop_at = egress_first_cycle + due_offset(4096 + 32);
+      core_wait_until(lane_drop_at);
+      pulse_lane_reset(2, LANE_RESET_CYCLES * lane_period);
+      check_status(CAPTURE_ABORTED | BATCH_DISCARDED | RELEASE_DROPPED | COMMAND_IGNORED, LOCK_LOST, "lane reset during a capture and a batch");
+      if (batches.size() != 1)
+        fail($sformatf("%0d batches completed before the drop, expected 1", batches.size()));
+
+      // second release with READY still set
+      wait_aligned();
+      settle_after_drop();
+      result_total = 273;
+      do_release(MIDDLE, 32, 1);
+      capture_command(mark);
+      read_matrix();
+      model_bank(0, 0, sums);
+      compare_matrix(sums, "idle bank while READY stays set");
+
+      // READY cleared between batches
+      gap_sample = 4096 * (egress_count / 4096) + 2600;
+      if (egress_count % 4096 > 2500)
+        gap_sample += 4096;
+      core_wait_until(egress_first_cycle + due_offset(gap_sample));
+      ring_read(ADDRESS_STATE, state);
+      if (state & STATE_ARRAY_BUSY)
+        fail("array still busy 2,500 samples after a batch");
+      ring_write(ADDRESS_MATRIX_STATUS, 16'h0001);
+      batch = (egress_count + 4095) / 4096;
+      note($sformatf("READY cleared at egress sample %0d, swap expected after batch %0d", egress_count, batch));
+      wait_matrix_ready(10000);
+
+      // The bank that swapped in holds every batch completed since the first swap, across the drop.
+      for (int w = 0; w < 110; w++)
+        sums[w] = 0;
+      foreach (batches[i])
+        if ((batches[i].release_number != release_number && batches[i].batch >= 1)
+            || (batches[i].release_number == release_number && batches[i].batch <= batch))
+          for (int w = 0; w < 110; w++)
+            sums[w] += batches[i].terms[w];
+
+      // capture command and twiddle write during the transform
+      transform_seen = -1;
+      while (transform_seen < 0) begin
+        ring_read(ADDRESS_STATE, state);
+        if (state & STATE_TRANSFORM)
+          transform_seen = core_cycle;
+        else if (core_cycle > egress_first_cycle + 80000) begin
+          fail("transform never started");
+          break;
+        end
+      end
+      ring_write(ADDRESS_CONTROL, control_value | CAPTURE);
+      for (int part = 0; part < 7; part++)
+        ring_write(TWIDDLE_WINDOW + 16'(5 * 8 + part), 16'h1111 * 16'(part));
+      ring_request(WRITE, TWIDDLE_WINDOW + 16'(5 * 8 + 7), 16'h7777, 200000, answered, response, latency);
+      if (!answered || response.header[11:10] != RESPONSE)
+        fail("twiddle write during a transform never answered");
+      else if (latency <= RESPONSE_CYCLES)
+        fail($sformatf("twiddle write during a transform answered after %0d ring cycles", latency));
+      else
+        note($sformatf("twiddle write held %0d ring cycles by the transform", latency));
+      if (first_result_cycle >= 0 && first_result_cycle < core_cycle - 200)
+        fail("results came out before a held twiddle write was answered");
+      check_status(COMMAND_IGNORED, LOCK_LOST, "capture command during a transform");
+
+      // back-pressure and a drop during results
+      ready_mode = 1;
+      ready_stall_until = core_cycle + 6000;
+      drop_by_enable();
+      read_matrix();
+      compare_matrix(sums, "idle bank after the swap that followed clearing READY");
+      wait_results(300000);
+      check_status(RELEASE_DROPPED | (case_config[5] != 0 ? RESULT_SATURATED : 16'h0000), BATCH_DISCARDED | LOCK_LOST,
+                   "collisions final status");
+      print_build_figures();
+    endtask
+
+  endclass
+
+  // clocks
+  initial begin
+    longint half;
+    core_clk = 1'b0;
+    half = 0;
+    wait (timing_ready);
+    forever begin
+      #(core_origin + half * core_period / 2.0 - $realtime);
+      core_clk = ~core_clk;
+      half++;
+    end
+  end
+
+  initial begin
+    longint half;
+    ring_clk = 1'b0;
+    half = 0;
+    wait (timing_ready);
+    forever begin
+      #(ring_origin + half * ring_period / 2.0 - $realtime);
+      ring_clk = ~ring_clk;
+      half++;
+    end
+  end
+
+  always @(posedge core_clk) core_cycle++;
+
+  always @(posedge ring_clk) ring_cycle++;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lanes
+    initial begin
+      longint half;
+      lane_clock[lane] = 1'b0;
+      lane_data[lane] = '0;
+      half = 0;
+      wait (timing_ready);
+      forever begin
+        #(lane_origin[lane] + half * lane_period / 2.0 - $realtime);
+        lane_clock[lane] = ~lane_clock[lane];
+        half++;
+      end
+    end
+
+    always @(posedge lane_clock[lane]) lane_edge[lane]++;
+
+    always @(negedge lane_clock[lane])
+      lane_data[lane] <= bench::lane_block(lane, lane_edge[lane] + 1 - lane_offset[lane]);
+  end
+
+  always @(negedge core_clk) begin
+    logic valid;
+    valid = 1'b0;
+    ref_valid <= 1'b0;
+    ref_frame <= 1'b0;
+    ref_symbol <= 1'b0;
+    if (ref_running) begin
+      ref_accumulator += STEP;
+      if (ref_accumulator >= MODULUS) begin
+        ref_accumulator -= MODULUS;
+        valid = 1'b1;
+        ref_valid <= 1'b1;
+        ref_data <= bench::reference_sample(ref_index);
+        ref_frame <= ((ref_index - ref_frame_origin) % 256 == 0);
+        ref_symbol <= bench::reference_mark(ref_index);
+        ref_index++;
+      end
+    end
+    if (core_cycle == ref_extra_cycle && !valid) begin
+      ref_valid <= 1'b1;
+      ref_data <= 32'h7fff8000;
+    end
+  end
+
+  always @(negedge core_clk) mf_strobe <= strobe_cycles.exists(core_cycle);
+
+  always @(negedge core_clk) begin
+    longint cycle;
+    longint latency;
+    cycle = core_cycle;
+    // a core reset may clear the egress registers, so the hold rule rests until the next sample
+    if (core_rst_n !== 1'b1)
+      egress_hold_known = 0;
+    if (egress_watch) begin
+      if (egr_valid !== 1'b1 && egr_valid !== 1'b0)
+        bench::fail("egr_valid is unknown");
+      if (egr_valid !== 1'b1 && egress_hold_known && (egr_fb !== egress_last_fb || egr_ref !== egress_last_ref))
+        bench::fail("egr_fb or egr_ref changed while egr_valid was low");
+      if (core_rst_n === 1'b0 && egr_valid === 1'b1 && egress_drop_by >= 0 && cycle > egress_drop_by)
+        bench::fail("egr_valid high during a core reset");
+      case (egress_state)
+        EGRESS_IDLE: begin
+          if (egr_valid === 1'b1)
+            bench::fail("egr_valid high with no release");
+        end
+        EGRESS_PLANNED: begin
+          if (egr_valid === 1'b1) begin
+            latency = cycle - egress_release_cycle;
+            latencies.push_back(int'(latency));
+            if (egress_refusal)
+              bench::fail("egress after a release that should have been refused");
+            if (latency != 5)
+              bench::fail($sformatf("release latency %0d core cycles, expected 5", latency));
+            egress_state = EGRESS_LIVE;
+            egress_first_cycle = cycle;
+            egress_count = 0;
+            egress_log_fb.delete();
+            egress_log_ref.delete();
+            bench::egress_sample();
+          end else if (bench::egress_drop_allowed(cycle)) begin
+            egress_state = EGRESS_IDLE;
+          end else if (cycle > egress_release_cycle + 40) begin
+            if (!egress_refusal)
+              bench::fail("no egress after the release point");
+            egress_state = EGRESS_IDLE;
+          end
+        end
+        EGRESS_LIVE: begin
+          if (cycle == egress_next_cycle) begin
+            if (egr_valid === 1'b1)
+              bench::egress_sample();
+            else begin
+              if (!bench::egress_drop_allowed(cycle))
+                bench::fail($sformatf("egr_valid missing for sample %0d", egress_count));
+              egress_state = EGRESS_IDLE;
+            end
+          end else if (egr_valid === 1'b1) begin
+            bench::fail($sformatf("egr_valid out of cadence after sample %0d", egress_count));
+            egress_state = EGRESS_IDLE;
+          end
+          if (egress_state == EGRESS_LIVE && egress_drop_by >= 0 && cycle > egress_drop_by) begin
+            bench::fail("egr_valid still high after a release drop");
+            egress_state = EGRESS_IDLE;
+          end
+        end
+        default: ;
+      endcase
+    end
+    if (egr_valid === 1'b1 && core_rst_n === 1'b1) begin
+      egress_last_fb = egr_fb;
+      egress_last_ref = egr_ref;
+      egress_hold_known = egress_watch;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    logic ready;
+    logic [75:0] expected;
+    ready = 1'b1;
+    if (ready_mode == 1)
+      ready = (core_cycle >= ready_stall_until) && ($urandom % 3 != 0);
+    if (result_watch) begin
+      if (result_stalled && (res_valid !== 1'b1 || {res_rb, res_linear, res_nonlinear, res_last} !== result_held))
+        bench::fail("result changed while res_ready was low");
+      if (core_rst_n === 1'b0 && res_valid === 1'b1)
+        bench::fail("res_valid high during a core reset");
+      if (res_valid === 1'b1) begin
+        if (result_count >= result_total) begin
+          if (!result_unexpected)
+            bench::fail($sformatf("unexpected result for resource block %0d", res_rb));
+          result_unexpected = 1;
+        end else if (ready) begin
+          expected = case_results[result_count];
+          if (first_result_cycle < 0)
+            first_result_cycle = core_cycle;
+          if ({3'b000, res_rb} !== expected[75:64] || res_linear !== expected[63:32] || res_nonlinear !== expected[31:0])
+            bench::fail($sformatf("result %0d is rb %0d linear %h nonlinear %h, expected rb %0d linear %h nonlinear %h",
+                           result_count, res_rb, res_linear, res_nonlinear, expected[75:64], expected[63:32], expected[31:0]));
+          if (res_last !== (result_count == 272))
+            bench::fail($sformatf("res_last is %b on result %0d", res_last, result_count));
+          result_count++;
+        end
+        result_stalled = !ready;
+        result_held = {res_rb, res_linear, res_nonlinear, res_last};
+      end else
+        result_stalled = 1'b0;
+    end else
+      result_stalled = 1'b0;
+    res_ready <= ready;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_entry_t entry;
+    if (ring_queue.size() > 0) begin
+      entry = ring_queue.pop_front();
+      ring_in_valid <= entry.valid;
+      ring_in_data <= entry.data;
+      if (entry.last) begin
+        ring_sent_cycle = ring_cycle;
+        ring_sent_count++;
+      end
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= '0;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    ring_reset_low = (ring_rst_n === 1'b0) ? ring_reset_low + 1 : 0;
+    if (ring_watch) begin
+      if (ring_reset_low >= 4 && ring_out_valid !== 1'b0)
+        bench::fail("ring_out_valid high during a ring reset");
+      if (ring_out_valid === 1'b1) begin
+        if (ring_word_count >= 3)
+          bench::fail("ring packet longer than three words");
+        else begin
+          ring_words[ring_word_count] = ring_out_data;
+          ring_word_count++;
+          if (ring_word_count == 3) begin
+            ring_received.push_back({ring_words[0], ring_words[1], ring_words[2]});
+            ring_received_cycle.push_back(ring_cycle - 2);
+          end
+        end
+      end else begin
+        if (ring_word_count == 1 || ring_word_count == 2)
+          bench::fail($sformatf("ring packet of %0d words", ring_word_count));
+        ring_word_count = 0;
+      end
+    end else
+      ring_word_count = 0;
+  end
+
+  initial begin
+    request_t request;
+    int count;
+    int found;
+    longint sent;
+    forever begin
+      @(posedge ring_clk);
+      if (host_requests.size() > 0) begin
+        request = host_requests.pop_front();
+        host_answered = 0;
+        host_response = '0;
+        host_latency = -1;
+        count = ring_sent_count;
+        bench::ring_push(bench::ring_header(1, request.kind), request.address, request.data, 1);
+        while (ring_sent_count <= count)
+          @(posedge ring_clk);
+        sent = ring_sent_cycle;
+        forever begin
+          @(posedge ring_clk);
+          found = bench::ring_find_response(request.address, sent);
+          if (found >= 0) begin
+            host_response = ring_received[found];
+            host_latency = ring_received_cycle[found] - sent;
+            ring_received.delete(found);
+            ring_received_cycle.delete(found);
+            host_answered = 1;
+            break;
+          end
+          if (ring_cycle > sent + request.limit + 4)
+            break;
+        end
+        if (host_answered && host_response.header[9:0] != 10'd0)
+          bench::fail($sformatf("response header %h has nonzero low bits", host_response.header));
+        if (host_answered && host_latency > request.limit)
+          bench::fail($sformatf("response to %h after %0d ring cycles", request.address, host_latency));
+        host_done++;
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    real limit;
+    wait (timing_ready);
+    limit = (test_name == "workload" || test_name == "tone" || test_name == "linear" || test_name == "collisions") ? 6.0e5 : 2.0e5;
+    #(limit);
+    $display("BENCH FAIL watchdog: run %s still going after %0.0f ns", test_name, limit);
+    $finish;
+  end
+
+  initial begin
+    real period;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    lane_reset_n = 4'b0000;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ref_valid = 1'b0;
+    ref_data = '0;
+    ref_frame = 1'b0;
+    ref_symbol = 1'b0;
+    mf_strobe = 1'b0;
+    res_ready = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    void'($urandom(seed));
+    lane_period = core_period * 8.0 * real'(MODULUS) / real'(STEP);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (seed != 1)
+        lane_phase[lane] = real'($urandom % 1000) / 1000.0 * (lane == 3 ? 0.1 : 0.9);
+      lane_origin[lane] = 2.0 + lane_phase[lane] * lane_period;
+    end
+    ref_accumulator = $urandom % MODULUS;
+    bench::note($sformatf("run %s, core %0.6f ns, lanes %0.6f ns, ring %0.3f ns", test_name, core_period, lane_period, ring_period));
+    timing_ready = 1;
+
+    case (test_name)
+      "workload": bench::run_scenario("workload", 1);
+      "tone": bench::run_scenario("tone", 0);
+      "linear": bench::run_scenario("linear", 0);
+      "skew": bench::run_skew();
+      "resets": bench::run_resets();
+      "ring": bench::run_ring();
+      "reference": bench::run_reference();
+      "collisions": bench::run_collisions("tone");
+      default: bench::fail({"unknown run ", test_name});
+    endcase
+
+    bench::print_latency();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
