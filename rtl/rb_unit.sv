@@ -215,6 +215,8 @@ module rb_unit (
   logic [11:0] bins_left;
   logic [11:0] fetch_bin;
   logic [11:0] issue_bin;
+  // bank parity kept beside the bin, off the operand select path
+  logic        issue_parity;
   logic [1:0]  prefetch_count;
   logic [8:0]  rb;
   logic [8:0]  linear_rb;
@@ -308,6 +310,7 @@ module rb_unit (
       bins_left <= '0;
       fetch_bin <= FIRST_BIN;
       issue_bin <= FIRST_BIN;
+      issue_parity <= ^FIRST_BIN;
       prefetch_count <= '0;
       rb <= '0;
       divider_start <= 1'b0;
@@ -328,6 +331,7 @@ module rb_unit (
             second_pass <= 1'b0;
             fetch_bin <= FIRST_BIN;
             issue_bin <= FIRST_BIN;
+            issue_parity <= ^FIRST_BIN;
             bins_left <= GAIN_BINS;
             prefetch_count <= '0;
             rb <= '0;
@@ -346,6 +350,7 @@ module rb_unit (
           if (ops_per_bin_last) begin
             bin_step_index <= '0;
             issue_bin <= issue_bin + 12'd1;
+            issue_parity <= ^(issue_bin + 12'd1);
             bins_left <= bins_left - 12'd1;
             if (bins_left == 12'd1) begin
               state <= DRAIN;
@@ -422,6 +427,7 @@ module rb_unit (
               second_pass <= 1'b1;
               fetch_bin <= FIRST_BIN;
               issue_bin <= FIRST_BIN;
+              issue_parity <= ^FIRST_BIN;
               bins_left <= 12'd12;
               prefetch_count <= '0;
               state <= PREFETCH;
@@ -484,7 +490,7 @@ module rb_unit (
   logic [38:0] bin_y_word;
   logic        issue_odd_bank;
 
-  assign issue_odd_bank = ^issue_bin;
+  assign issue_odd_bank = issue_parity;
   assign bin_x_word = issue_odd_bank ? reference_odd_word : reference_even_word;
   assign bin_y_word = issue_odd_bank ? feedback_odd_word : feedback_even_word;
 
