@@ -264,7 +264,7 @@ Egress port
 Correlation
 -----------
 
-While ``CONTROL.CORRELATE`` is 1 and the lanes are released, the block folds batches of 64 consecutive aligned samples into a correlation matrix. Batch q covers the samples numbered 4,096q to 4,096q + 63 after the release (samples are numbered from 0 at the first egress sample). The batch is skipped if ``CONTROL.CORRELATE`` is 0 at its first sample. A release drop before a batch's last sample discards the batch and sets ``STATUS.BATCH_DISCARDED``.
+While ``CONTROL.CORRELATE`` is 1 and the lanes are released, the block folds batches of 64 consecutive aligned samples into a correlation matrix. Batch q covers the samples numbered 4,096q to 4,096q + 63 after the release (samples are numbered from 0 at the first egress sample). The batch is skipped if ``CONTROL.CORRELATE`` is 0 at its first sample, or if the array is still folding an earlier batch then, which can happen only for batch 0 of a release made soon after a drop. ``BATCH_CYCLES`` is 64 x ceil(55 / ``MAC_COLUMNS``) + 5 x (54 mod ``MAC_COLUMNS``) + 8, which is 3,528 at one column. A release drop before a batch's last sample discards the batch and sets ``STATUS.BATCH_DISCARDED``.
 
 The basis values of sample n are formed from the paired reference x(n) and feedback y(n). With xr and xi the top 12 bits of the reference's I and Q (an arithmetic shift right by 4), and all shifts arithmetic and rounding toward minus infinity:
 

@@ -144,7 +144,7 @@ The depth covers d up to 64. Between the release and the first read two more sam
 Basis generator and correlation array
 -------------------------------------
 
-The basis generator forms the basis values of every aligned sample, as the interface document defines them, and keeps the two previous samples' values for the taps. The multiplications for the orders 3 and 5 take three pipeline stages. Each value is 12-bit I and 12-bit Q.
+The basis generator forms the basis values of every aligned sample, as the interface document defines them, and keeps the two previous samples' values for the taps. The squares, m4 and the order-3 and order-5 products each take two register stages, seven stages in all from the sample register to the basis word. Each value is 12-bit I and 12-bit Q.
 
 .. list-table:: Basis word
    :header-rows: 1
@@ -160,7 +160,7 @@ The basis generator forms the basis values of every aligned sample, as the inter
 
 Batch q takes samples 4,096q to 4,096q + 63 after the release, one word a sample into addresses 0 to 63 of the basis SRAM. The fixed spacing makes the batches a function of the aligned stream alone, so the reference model can reproduce the matrix from the egress samples. It leaves at least 4,096 / 0.925 = 4,427 cycles for a batch, more than a single column needs.
 
-The array then reads the batch once for each round of terms, one word a cycle. The SRAM's read data go straight to the input register of every column, so the word is registered in every column in the cycle after its read. Column c owns term c + r x ``MAC_COLUMNS`` in round r and forms conj(a) b with four 12 x 12 multipliers over two stages. At the end of the round it adds its two 31-bit sums to words 2t and 2t + 1 of the active matrix bank by read-modify-write. A batch takes ceil(55 / ``MAC_COLUMNS``) x 64 cycles plus the drain, which is 1,792 cycles plus the drain at two columns and 3,520 at one. The bound is 4,096 / ``MAC_COLUMNS`` cycles.
+The array then reads the batch once for each round of terms, one word a cycle. The SRAM's read data go straight to the input register of every column, so the word is registered in every column in the cycle after its read. Column c owns term c + r x ``MAC_COLUMNS`` in round r and forms conj(a) b with four 12 x 12 multipliers over two stages. Column c starts its rounds five cycles after column c - 1, so the sums reach the single-port matrix bank one column at a time through one 64-bit adder. At the end of the round it adds its two 31-bit sums to words 2t and 2t + 1 of the active matrix bank by read-modify-write. A batch takes ceil(55 / ``MAC_COLUMNS``) x 64 cycles plus the drain, which is 1,792 cycles plus the drain at two columns and 3,520 at one. The bound is 4,096 / ``MAC_COLUMNS`` cycles.
 
 The sums of one batch fit in 31 bits (64 products of at most 2 x 2\ :sup:`22`). The matrix words are 64 bits, which allows 2\ :sup:`32` batches between swaps.
 

@@ -21,6 +21,9 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 941.176
+# ABC maps against the stage budget, not the period: 30 ps of uncertainty,
+# the 5% derates, clock-to-output, setup and wire leave about 700 ps, and at
+# the full period it kept 24-bit ripple adders that missed by 83 ps.
+export ABC_CLOCK_PERIOD_IN_PS = 700
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_MEMORY_MAX_BITS = 32768

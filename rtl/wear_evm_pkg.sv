@@ -1,7 +1,7 @@
 package wear_evm_pkg;
 
   // correlation array width, chosen from the first synthesis
-  parameter int MAC_COLUMNS = 2;
+  parameter int MAC_COLUMNS = 1;
 
   parameter int LANES = 4;
   parameter int BUFFER_ENTRIES = 8;

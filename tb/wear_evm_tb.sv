@@ -1517,13 +1517,14 @@ module wear_evm_tb;
       compare_matrix(sums, "idle bank while READY stays set");
 
       // READY cleared between batches
-      gap_sample = 4096 * (egress_count / 4096) + 2600;
-      if (egress_count % 4096 > 2500)
+      // a batch at one column ends about 3,330 samples after its first sample
+      gap_sample = 4096 * (egress_count / 4096) + 3700;
+      if (egress_count % 4096 > 3600)
         gap_sample += 4096;
       core_wait_until(egress_first_cycle + due_offset(gap_sample));
       ring_read(ADDRESS_STATE, state);
       if (state & STATE_ARRAY_BUSY)
-        fail("array still busy 2,500 samples after a batch");
+        fail("array still busy 3,700 samples after a batch started");
       ring_write(ADDRESS_MATRIX_STATUS, 16'h0001);
       batch = (egress_count + 4095) / 4096;
       note($sformatf("READY cleared at egress sample %0d, swap expected after batch %0d", egress_count, batch));
