@@ -354,7 +354,11 @@ module rb_unit (
             bins_left <= bins_left - 12'd1;
             if (bins_left == 12'd1) begin
               state <= DRAIN;
-              follow <= second_pass ? AFTER_BINS : AFTER_GAIN_BINS;
+              if (second_pass) begin
+                follow <= AFTER_BINS;
+              end else begin
+                follow <= AFTER_GAIN_BINS;
+              end
             end
           end else begin
             bin_step_index <= bin_step_index + 3'd1;
@@ -611,7 +615,11 @@ module rb_unit (
     issue_tag.init = issue_init;
     issue_tag.imag_part = sweep_imag;
     if (sweep == SWEEP_ERROR) begin
-      issue_tag.emit = sweep_imag ? EMIT_ERROR_IMAG : EMIT_ERROR_REAL;
+      if (sweep_imag) begin
+        issue_tag.emit = EMIT_ERROR_IMAG;
+      end else begin
+        issue_tag.emit = EMIT_ERROR_REAL;
+      end
     end else begin
       issue_tag.emit = EMIT_NUMERATOR;
     end
