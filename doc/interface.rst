@@ -224,7 +224,7 @@ Each lane carries one 64b/66b block on every rising edge of its clock. The paylo
 
 A multiblock is 32 blocks (256 samples over the four lanes). Its last block carries header 10 and every other block header 01. The payload is used whatever the header.
 
-A lane reaches block lock after 32 consecutive valid headers and loses it after 4 consecutive invalid headers. Once locked, it takes the first header 10 as the end of a multiblock and is then aligned. From then on it expects header 10 on exactly every 32nd block. A 10 anywhere else, or a 01 where the 10 is expected, is an alignment error. An alignment error or a loss of lock sets the lane back to searching for lock, which drops the release.
+A lane reaches block lock after 32 consecutive valid headers and loses it after 4 consecutive invalid headers. Once locked, it takes the first header 10 as the end of a multiblock and is then aligned. From then on it expects header 10 on exactly every 32nd block. A 10 anywhere else, or a 01 where the 10 is expected, is an alignment error. An invalid header where the 10 is expected counts only toward the loss of lock. An alignment error or a loss of lock sets the lane back to searching for lock, which drops the release.
 
 Release and egress
 ------------------
@@ -235,7 +235,7 @@ Arm
    After a reset or a release drop, and once the restart handshake of the buffers has ended, the block waits until ``CONTROL.ENABLE`` is 1 and all four lanes are aligned. The next ``mf_strobe`` then starts two counters: the arm delay (``ARM_DELAY``) and the release delay (``RELEASE_DELAY``), both in core cycles. When the arm delay expires, all four lanes are armed together. Each armed lane starts writing at its first multiblock boundary after it sees the arm, so the first block of a multiblock lands in entry 0 of every buffer. Arming reaches a lane through a synchronizer with an uncertainty of one lane clock, so ``ARM_DELAY`` must place the arm at least two lane clocks away from every lane's multiblock boundary.
 
 Release point
-   The release point is the core cycle in which the strobe that armed the lanes is seen at the pin plus ``RELEASE_DELAY`` cycles. At the release point each lane's fill is read from its synchronized write pointer. If every fill lies between 2 and 6 words the lanes are released. Otherwise the release is refused: ``REFUSED_COUNT`` is incremented, ``STATUS.RELEASE_REFUSED`` is set, the buffers are flushed, and the block waits for the next strobe to arm again. The fills read at the last release point, refused or not, are in ``LANE_FILL``.
+   The release point is the core cycle in which the strobe that armed the lanes is seen at the pin plus ``RELEASE_DELAY`` cycles. At the release point each lane's fill is read from its synchronized write pointer. If every fill lies between 2 and 6 words the lanes are released. Otherwise the release is refused: ``REFUSED_COUNT`` is incremented, ``STATUS.RELEASE_REFUSED`` is set, the buffers are flushed, and the block waits for the next strobe to arm again. The fills read at the last release point, refused or not, are in ``LANE_FILL``. A block is written into its lane's buffer one lane clock after the edge that presents it at the pin.
 
 Window
    A lane's write appears in the core's fill three core cycles after the lane clock edge that writes it, at most. With lane N's first write (entry 0) at time T_N, the fill at the release point R lies between 2 and 6 when R lies between T_N plus one block time plus three core cycles and T_N plus six block times. For all lanes the release point must therefore fall after the latest lane's first write by at least one block time and three core cycles, and before the earliest lane's first write plus six block times. At a lane-to-lane skew of two blocks the window is three block times less three core cycles, about 23 core cycles, wide. The integrator places the release point in its middle with ``RELEASE_DELAY``.
@@ -250,7 +250,7 @@ Later strobes
    A strobe after the release restarts nothing. At each later strobe's release point the number of samples that the cadence has released since the release point (counted where the samples are read from the buffers, four or five samples ahead of the pins) is compared with a multiple of 256. A difference of more than two samples sets ``STATUS.STROBE_PHASE``. The strobe period must therefore be a whole number of multiblocks.
 
 Release drop
-   A core reset, a lane reset, a loss of lock or alignment on any lane, a buffer overflow (a lane's fill, as the core sees it, reaches 8), a buffer underflow (a word is due while a lane's fill is 0), a refused release, or ``CONTROL.ENABLE`` written to 0 drops the release. ``egr_valid`` goes low at once and stays low until the next release. ``STATUS.RELEASE_DROPPED`` is set for every drop after a release, and the cause has its own bit where there is one. All four buffers are flushed on both sides by the restart handshake. Every lane then waits for a new arm, and the batch and capture in progress are abandoned (see below).
+   A core reset, a lane reset, a loss of lock or alignment on any lane, a buffer overflow (a lane's fill, as the core sees it, reaches 8), a buffer underflow (a word is due while a lane's fill is 0), a refused release, or ``CONTROL.ENABLE`` written to 0 drops the release. ``egr_valid`` goes low at once and stays low until the next release. ``STATUS.RELEASE_DROPPED`` is set for every drop after a release, and the cause has its own bit where there is one. A lane's own reset does not set ``STATUS.LOCK_LOST``. All four buffers are flushed on both sides by the restart handshake. Every lane then waits for a new arm, and the batch and capture in progress are abandoned (see below).
 
 Restart handshake
    A side in reset would send a pointer that jumps to zero. Each side therefore ignores the other side's pointer from the first synchronized sign of the other side's reset. The core then asserts a flush to all four lanes, each lane sets its write pointer to zero, stops writing and acknowledges, and when all four acknowledgements and zero write pointers are seen the core withdraws the flush and waits for the acknowledgements to fall. Only then can a strobe arm the lanes. The handshake ends at most about 11 lane cycles and 6 core cycles after the last reset pin rises.

@@ -32,12 +32,25 @@ module sequential_divider (
     endcase
   end
 
+  // numerator bits below the first remainder, next bit in the top place, so
+  // each step takes a fixed bit instead of a 96-to-1 select by position
+  logic [49:0] pending_bits;
+  logic [49:0] initial_bits;
+
+  always_comb begin
+    case (top_position)
+      6'd19:   initial_bits = {numerator[18:0], 31'd0};
+      6'd41:   initial_bits = {numerator[40:0], 9'd0};
+      default: initial_bits = numerator[49:0];
+    endcase
+  end
+
   logic last_step;
   assign last_step = (position == stop);
 
   logic signed [51:0] trial;
   logic signed [51:0] shifted;
-  assign shifted = {remainder[50:0], numerator[7'(position)]};
+  assign shifted = {remainder[50:0], pending_bits[49]};
   assign trial = remainder[51] ? shifted + 52'(divisor_q) : shifted - 52'(divisor_q);
 
   always_ff @(posedge clk) begin
@@ -68,6 +81,7 @@ module sequential_divider (
       divisor_q <= divisor;
       stop <= stop_position;
       position <= top_position - 6'd1;
+      pending_bits <= initial_bits;
       remainder <= 52'(initial_remainder) - 52'(divisor);
       quotient <= '0;
       overflow <= 1'b0;
@@ -80,6 +94,7 @@ module sequential_divider (
         overflow <= 1'b1;
       end
       position <= position - 6'd1;
+      pending_bits <= {pending_bits[48:0], 1'b0};
     end
   end
 
