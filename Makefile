@@ -19,7 +19,7 @@ test:
 	( signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j 6 \
 	  > build/ci/function.log 2>&1; echo $$? > build/ci/function.status ) & \
 	step flow $(MAKE) flow-ci; \
-	step early $(MAKE) early; \
+	step early $(MAKE) early-global; \
 	wait; \
 	if [ "$$(cat build/ci/function.status)" = 0 ]; then passed=$$((passed + 1)); echo "pass function"; \
 	else failed=$$((failed + 1)); echo "FAIL function"; fi; tail -12 build/ci/function.log; \
@@ -60,3 +60,8 @@ four-state:
 	grep -q "^four-state reset check: 1 passed, 0 failed" $(FOUR_STATE_DIR)/reset_tb.log
 	vvp -n $(FOUR_STATE_DIR)/reset_tb.vvp +unknown_reset > $(FOUR_STATE_DIR)/unknown_reset.log
 	grep -q "^four-state reset check: 0 passed, 1 failed" $(FOUR_STATE_DIR)/unknown_reset.log
+
+# the early sign-off run of CI, on the globally placed database with its taps
+.PHONY: early-global
+early-global: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early-global

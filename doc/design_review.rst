@@ -41,7 +41,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - 19-bit bins give sums near 2\ :sup:`41`, so 32-bit results overflowed for a tone at -6 dBFS, and an empty resource block divided by zero.
      - moderate
      - A programmed right shift with saturation and a sticky bit, and linear 0 with nonlinear Syy when Sxx is 0.
-     - ``tone``
+     - ``collisions`` (plays the full-scale tone scenario)
    * - R7
      - Writes follow ``ref_valid`` and reads the cadence, so their distance moves by one or two. A 64-entry buffer paired about one sample in 13 with a reference 64 samples off at an offset of 63.
      - moderate

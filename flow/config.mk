@@ -21,9 +21,10 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-# ABC maps against the stage budget, not the period: 30 ps of uncertainty,
-# the 5% derates, clock-to-output, setup and wire leave about 700 ps, and at
-# the full period it kept 24-bit ripple adders that missed by 83 ps.
-export ABC_CLOCK_PERIOD_IN_PS = 700
+# ABC's delay model has no wires, derates or uncertainty, so it maps against
+# a target well inside the period. At 941 and at 700 ps it kept 24-bit
+# ripple adders of MAJ cells in the basis squares, which missed by 83 and
+# by 236 ps after placement.
+export ABC_CLOCK_PERIOD_IN_PS = 500
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_MEMORY_MAX_BITS = 32768

@@ -68,14 +68,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers placed beside their pins: $pulled"
 
-# electrical repair, setup repair and legalization
-# Setup is repaired here against placement parasitics so that the tree stage
-# starts near closure; hold waits for the propagated clocks.
+# electrical repair and legalization
 estimate_parasitics -placement
 repair_design
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -max_utilization 65
 global_connect
 detailed_placement
 optimize_mirroring
