@@ -21,10 +21,9 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-# ABC's delay model has no wires, derates or uncertainty, so it maps against
-# a target well inside the period. At 941 and at 700 ps it kept 24-bit
-# ripple adders of MAJ cells in the basis squares, which missed by 83 and
-# by 236 ps after placement.
-export ABC_CLOCK_PERIOD_IN_PS = 500
+# ABC maps against the 700 ps stage budget rather than the period, because
+# its delay model has no wires, derates or uncertainty. A 500 ps target gave
+# the same netlist, cell for cell.
+export ABC_CLOCK_PERIOD_IN_PS = 700
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_MEMORY_MAX_BITS = 32768

@@ -1,0 +1,221 @@
+source [file dirname [info script]]/common.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set chain_count 16
+set strip_width 6.0
+set domain_order {ring_clk lane_rclk0 lane_rclk1 lane_rclk2 lane_rclk3 core_clk}
+
+# clock root of a net, through clock gates and buffers
+proc clock_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock net [$net getName] is driven by [$inst getName] ($master)"
+    }
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# flops by clock domain
+set roots [dict create]
+set flops [dict create]
+foreach domain $domain_order {
+  dict set flops $domain {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $roots $net]} {
+    dict set roots $net [clock_root $net]
+  }
+  set domain [dict get $roots $net]
+  if {![dict exists $flops $domain]} {
+    error "flop [$inst getName] is clocked from $domain, which has no place in the chain order"
+  }
+  dict lappend flops $domain $inst
+}
+
+# order within a domain: upright strips, west to east, alternately up and down
+set strip [ord::microns_to_dbu $strip_width]
+set order {}
+set domain_of [dict create]
+foreach domain $domain_order {
+  set keyed {}
+  foreach inst [dict get $flops $domain] {
+    lassign [centre $inst] x y
+    set column [expr {$x / $strip}]
+    set height [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $height $x $inst]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    set inst [lindex $item 3]
+    lappend order $inst
+    dict set domain_of $inst $domain
+  }
+  puts [format "scan domain %-11s %6d flops" $domain [llength [dict get $flops $domain]]]
+}
+
+# cut into balanced chains
+set total [llength $order]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+  lappend chains [lrange $order $first [expr {$first + $length - 1}]]
+  incr first $length
+}
+
+# A chain must not end on a synchronizer's first stage, because its capture
+# would then reach the scan output unsynchronized. The flop is swapped with the
+# nearest earlier one of its own domain.
+set fixed {}
+foreach members $chains {
+  set last [expr {[llength $members] - 1}]
+  if {[string match *meta* [[lindex $members $last] getName]]} {
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $members $index]
+      if {![string match *meta* [$candidate getName]]
+          && [dict get $domain_of $candidate] eq [dict get $domain_of [lindex $members $last]]} {
+        set members [lreplace $members $index $index [lindex $members $last]]
+        set members [lreplace $members $last $last $candidate]
+        break
+      }
+    }
+    if {[string match *meta* [[lindex $members $last] getName]]} {
+      error "chain ends on synchronizer [[lindex $members $last] getName]"
+    }
+  }
+  lappend fixed $members
+}
+set chains $fixed
+
+# scan-in buffers beside their pins
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set core [$block getCoreArea]
+proc place_near {inst x y} {
+  global core
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set latches 0
+set listing {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect [$scan_in getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $previous
+  place_near $buffer {*}[pin_centre $scan_in]
+
+  lappend listing "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops [llength $members]"
+  set previous_domain {}
+  set previous_inst {}
+  set inversions 0
+  foreach inst $members {
+    set domain [dict get $domain_of $inst]
+
+    # lock-up latch where the chain leaves one clock tree for another
+    if {$previous_domain ne {} && $domain ne $previous_domain} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+      [$latch findITerm Q] connect $previous
+      place_near $latch {*}[centre $previous_inst]
+      lappend listing "  latch [$latch getName] $previous_domain $domain"
+      incr latches
+    }
+
+    set select [$inst findITerm SI]
+    $select disconnect
+    $select connect $previous
+    set polarity [expr {$inversions % 2 ? "inverted" : "true"}]
+    lappend listing "  flop [$inst getName] $domain $polarity"
+    set previous [[$inst findITerm QN] getNet]
+    incr inversions
+    set previous_domain $domain
+    set previous_inst $inst
+  }
+
+  # the scan output's port buffer leaves its tie for the last flop
+  set driver {}
+  foreach iterm [[$scan_out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "scan_out\[$chain\] has no port buffer"
+  }
+  set input [$driver findITerm A]
+  set tie_net [$input getNet]
+  $input disconnect
+  $input connect $previous
+  set tie_left 0
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr tie_left
+    }
+  }
+  if {!$tie_left} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+  lappend listing "  end [expr {$inversions % 2 ? "inverted" : "true"}]"
+}
+puts "scan chains: $chain_count, flops: $total, lock-up latches: $latches"
+
+# chain description for the shift simulation
+file mkdir $::env(FLOW_BUILD)/reports
+set report [open $::env(FLOW_BUILD)/reports/scan_chains.txt w]
+puts $report "# generated by flow/scan.tcl"
+puts $report "# Every flop is an SDFH, which has only QN, so each one inverts the shifted bit."
+puts $report "# A flop line gives the polarity of the bit it holds relative to the bit"
+puts $report "# applied at scan_in, and the end line that of scan_out. Lock-up latches"
+puts $report "# (DLLx1, open while their clock is low) do not invert."
+puts $report [join $listing \n]
+close $report
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+write_db $::env(FLOW_OUTPUT)
