@@ -8,7 +8,7 @@ Wear-EVM is the DPD-aware EVM analyzer of a massive-MIMO radio's front-end SoC. 
 
 ## Targets and results
 
-Figures are from run 02 (`runs/02_one_column.rst`) at commit `5560d18` unless the row says otherwise. Slow corner means SS, 0.63 V, 100 C with 5% derates and the uncertainties of the specification.
+Figures are from run 02 (`runs/02_one_column.rst`, commit `5560d18`), the best placement of the one-column design, unless the row says otherwise. Runs 03 and 04 placed the same design at -236.5 ps after an unrelated RTL change moved ABC's mapping of the basis squares (`runs/03_divider_and_placement_repair.rst`, `runs/04_abc_target.rst`). Run 05 took the two-column netlist of run 01 through scan, clock trees and global route (`runs/05_back_end_on_run01.rst`, commit `9b217b0`). Slow corner means SS, 0.63 V, 100 C with 5% derates and the uncertainties of the specification.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -16,14 +16,17 @@ Figures are from run 02 (`runs/02_one_column.rst`) at commit `5560d18` unless th
 | lane and ring clocks setup, placed | 0 ps | +4,278 ps lanes, +3,109 ps ring | run 02 |
 | Placed cells (no tap, fill or decap) | about 50,000, `MAC_COLUMNS` 1 to 4 | 61,177 at one column | run 02 |
 | Utilization at floorplan | 53% | 53.0% | run 02 |
-| SLVT share | at most 28% | 5.5% | run 02 |
+| SLVT share | at most 28% | 5.5% placed (run 02), 9.2% after repair at global route (run 05) | runs 02, 05 |
 | Release-to-egress latency | 5 core cycles, constant | 5 in every run that releases, skews 0 to 2 blocks and after every reset | `signoff run --only bench` |
 | Batch cycles x columns | at most 4,096 | 3,528 x 1 | `signoff run --only bench` |
 | Egress throughput | 983.04 MSPS | 49,152 / 53,125 samples a cycle | workload run |
-| Bench, mutants, coverage | pass | pass (coverage and mutants measured at two columns) | `signoff run --only lock,design,bench,mutants,coverage` |
-| Hold, SS and FF | 0 ps | not measured (no clock tree yet) | open |
-| Clock insertion and skew | 350 ps, 80 ps | not measured | open |
-| Pointer-bus delay and spread | 900 ps, 200 ps | not measured | open |
+| Bench and mutants | pass | pass at one column (CI run of `make test`) | `signoff run --only lock,design,bench,mutants` |
+| Coverage, 90% lines and branches | pass | pass, measured at two columns | `signoff run --only coverage` |
+| Hold, SS and FF | 0 ps | -2.6 ps at FF after global route, two-column netlist, estimated parasitics | run 05 |
+| core_clk setup after tree and global route | 0 ps | -33.3 ps, two-column netlist, estimated parasitics | run 05 |
+| Clock insertion and skew, core_clk | 350 ps, 80 ps | 526.5 ps, 162.1 ps (missed) | run 05 |
+| Clock insertion and skew, lane clocks | 350 ps, 80 ps | 186 ps, 46 ps at worst | run 05 |
+| Pointer-bus delay and spread | 900 ps, 200 ps | 181 ps, 36 ps at worst, before detailed routing | run 05 |
 | Static IR drop | 3% per rail | not measured | open |
 | DRC, LVS, antennas | clean | not run | open |
 
@@ -34,12 +37,15 @@ Closed:
 - specification, interface and review table in `doc/`;
 - bit-exact reference model and the scenarios it writes (`model/`, `tests/cases/`);
 - RTL of every unit at full size, and a self-checking testbench of seven runs;
-- constraints for `func` and `shift` (`constraints/`), ORFS synthesis, and the team's floorplan, pin, power-grid, tap, scan-swap and placement stages (`flow/`).
+- constraints for `func` and `shift` (`constraints/`), ORFS synthesis, and the team's floorplan, pin, power-grid, tap, scan-swap and placement stages (`flow/`);
+- scan stitching, clock-tree, repair and global-route stages (run on the two-column netlist), and the four-state reset check (`make four-state`).
 
 Open, each listed in `signoff/pending`:
 
-- scan chain stitching, clock trees, routing, GDS and the hand-off views (LEF, Liberty, SPEF, final netlist);
-- the full `signoff run` in both modes at both corners, and the project's own checks on the routed layout (clock insertion and skew, pointer-bus spread, SLVT share, four-state and scan-shift simulations);
+- placed core_clk timing: the basis generator's final carry-save adds are mapped as ripple chains (-91.6 ps in run 02, -236.5 ps in runs 03 and 04), and the RB unit's accumulators follow within 90 ps;
+- the core clock tree misses 350 ps and 80 ps because the tree builder balances the ungated registers against twice-gated branches;
+- detailed routing, GDS and the hand-off views (LEF, Liberty, SPEF, final netlist), which the flow has stages for but no run has finished;
+- the full `signoff run` in both modes at both corners, the scan-shift simulation and the project's checks on the routed layout;
 - RTL freeze.
 
 ## Tools
