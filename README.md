@@ -56,7 +56,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: the model's self-check, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, the floorplan check and `signoff run --early` on the placed database |
+| `make test` | what CI runs: the model's self-check, the four-state reset check, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks and the floorplan check, and `signoff run --early` on the globally placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make function` | testbench, mutants and coverage through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each stage reruns only when its inputs change by content |
