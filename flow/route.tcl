@@ -8,7 +8,11 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
+# The router's passes are bounded so that a run that stops converging still
+# writes its database; violations left over stand in route_drc.rpt and are
+# counted below.
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+  -droute_end_iter 30 -verbose 1
 set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/route_drc.rpt]]
 puts "detailed route violations: $violations"
 
