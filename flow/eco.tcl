@@ -28,6 +28,18 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# scan chains: no chain, nor its part in one clock domain, may end on a
+# synchronizer's first stage (flow/scan.tcl keeps to this since its chains
+# were first stitched; a database stitched before is mended here). The flop is
+# swapped with the nearest earlier flop of its part that is no first stage,
+# and the chains' report follows the swap: polarities stay with positions.
+source $flow_dir/scan_mend.tcl
+set mended [scan_mend $block $::env(FLOW_BUILD)/reports/scan_chains.txt \
+  [file dirname $::env(FLOW_OUTPUT)]/scan_chains.txt]
+puts "eco: scan chains mended at [llength $mended] synchronizer stages"
+
+repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 foreach inst [$block getInsts] {
@@ -41,6 +53,9 @@ check_placement -verbose
 # The wires of every net on a changed, moved or new cell are taken up and
 # routed again, since the router keeps a routed net as it is.
 set touched [dict create]
+foreach net $scan_touched {
+  dict set touched [$net getName] $net
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]

@@ -111,24 +111,37 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr first $length
 }
 
-# A chain must not end on a synchronizer's first stage, because its capture
-# would then reach the scan output unsynchronized. The flop is swapped with the
-# nearest earlier one of its own domain.
+# Neither a chain nor its part in one clock domain may end on a
+# synchronizer's first stage: the stage would then feed the scan output or a
+# lock-up latch, a second load beside its second stage. Such a flop is swapped
+# with the nearest earlier flop of its part that is no first stage.
+proc segment_end {members domain_of index} {
+  set last [expr {[llength $members] - 1}]
+  return [expr {$index == $last || [dict get $domain_of [lindex $members [expr {$index + 1}]]]
+                ne [dict get $domain_of [lindex $members $index]]}]
+}
 set fixed {}
 foreach members $chains {
-  set last [expr {[llength $members] - 1}]
-  if {[string match *meta* [[lindex $members $last] getName]]} {
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      set candidate [lindex $members $index]
-      if {![string match *meta* [$candidate getName]]
-          && [dict get $domain_of $candidate] eq [dict get $domain_of [lindex $members $last]]} {
-        set members [lreplace $members $index $index [lindex $members $last]]
-        set members [lreplace $members $last $last $candidate]
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set inst [lindex $members $index]
+    if {![string match *meta* [$inst getName]] || ![segment_end $members $domain_of $index]} {
+      continue
+    }
+    set swapped 0
+    for {set earlier [expr {$index - 1}]} {$earlier >= 0} {incr earlier -1} {
+      set candidate [lindex $members $earlier]
+      if {[dict get $domain_of $candidate] ne [dict get $domain_of $inst]} {
+        break
+      }
+      if {![string match *meta* [$candidate getName]]} {
+        set members [lreplace $members $earlier $earlier $inst]
+        set members [lreplace $members $index $index $candidate]
+        set swapped 1
         break
       }
     }
-    if {[string match *meta* [[lindex $members $last] getName]]} {
-      error "chain ends on synchronizer [[lindex $members $last] getName]"
+    if {!$swapped} {
+      error "chain part ends on synchronizer [$inst getName] with no other flop of its domain before it"
     }
   }
   lappend fixed $members

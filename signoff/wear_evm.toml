@@ -39,6 +39,63 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at placement and the chains stitched after it"
 
+# Clock-domain crossings, as the architecture's clock section plans them:
+# lane and ring clocks are asynchronous to all others, and every crossing
+# goes through the two-flop synchronizer wrapper or is data held under one.
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_slice[*].u_ingress.write_pointer_gray", "lane_slice[*].u_ingress.write_count",
+        "u_release.read_pointer_gray", "u_release.read_count"]
+reason = "Gray pointers of the lane buffers, one synchronizer a bit; synthesis merges the top bit of each binary count with its Gray twin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_slice[*].u_ingress.aligned", "lane_slice[*].u_ingress.flush_ack", "lane_slice[*].u_ingress.overflow",
+        "u_release.lane_flush", "u_release.lane_arm"]
+reason = "level flags between the lanes and the release (block lock, flush request and acknowledge, overflow, arm), each held until the far side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_registers.acknowledge"]
+reason = "request and acknowledge of the ring's register handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "lane_rst_n*"]
+reason = "each reset is released through its own domain's reset synchronizer, and its far sides see it through a synchronizer too"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lane_slice[*].u_ingress.buffer[*].payload"]
+to = ["u_release.word"]
+reason = "lane buffer words, read by the core only at entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write", "u_ring.write_data", "u_ring.address"]
+to = ["u_registers.access_write", "u_registers.access_data", "u_registers.access_address"]
+reason = "held data of a ring write or read, taken by the core when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+to = ["u_ring.response_data"]
+reason = "the core's read value, held until the ring takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_slice[*].u_ingress.buffer[*].payload"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of a lane chain drives its scan output, which carries data only in shift mode, where every clock root carries the shift clock"
+
+# Each chain that passes from one clock tree to another does so through a
+# lock-up latch (DLLx1), inserted by flow/scan.tcl.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock tree to the next"
+
 # The specification budgets the scan ports in shift mode only. In functional
 # mode scan_en is low and the chains carry nothing, but the scan flops keep
 # their SI checks, so the ports are timed with no external delay.
