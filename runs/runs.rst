@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 07 give their slack after the clock tree and global route, with estimated parasitics. No run has finished detailed routing. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. No run has finished detailed routing. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,14 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 9,838 at floorplan
      - 59,797 (67,397 with tree and 4,609 hold buffers)
      - ``08_scan_order_by_gate.rst``
+   * - 09
+     - ``414f9aa``, run 08's global route
+     - detailed route under way (see the record)
+     - -13.7 (run 08's global route)
+     - -26.7
+     - +10.0 (fast)
+     - 0
+     - 27,738 after the first routing pass, 4,898 after the second
+     - 9,838 at floorplan
+     - 59,797 (67,397 with tree and 4,609 hold buffers)
+     - ``09_detailed_route_run08.rst``

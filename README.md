@@ -4,7 +4,7 @@ Wear-EVM is the DPD-aware EVM analyzer of a massive-MIMO radio's front-end SoC. 
 
 ![Placed layout, run 07](runs/placed.png)
 
-**Status: not signed off.** The frozen RTL (commit `baa37ef`) is placed, scan-stitched, clock-tree built and globally routed at full size with no overflow, and meets core_clk setup and hold within 4 ps on global-route estimates (run 07). Its detailed routing had not finished when these figures were written, so there is no routed database, GDS, hand-off views or whole `signoff run` yet, and the core clock tree misses its insertion and skew targets.
+**Status: not signed off.** The frozen RTL (commit `baa37ef`) is placed, scan-stitched, clock-tree built and globally routed at full size with no overflow, and meets core_clk setup and hold within 4 ps on global-route estimates (run 07). Run 09 takes the same placement, with scan chains ordered by clock gate (run 08), into detailed routing; it had not finished when these figures were written, so there is no routed database, GDS, hand-off views or whole `signoff run` yet, and the core clock tree misses its insertion and skew targets.
 
 ## Targets and results
 
@@ -26,12 +26,12 @@ Figures are from run 07 (`runs/07_timing_rtl_routed.rst`), the frozen RTL and th
 | Mutants, all and control | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff run --only mutants` |
 | Clock insertion and skew, core_clk | 350 ps, 80 ps | 530.9 ps, 164.2 ps slow; 379.2 ps, 139.5 ps fast (missed) | run 07 after global route, `scripts/clock_report.tcl` |
 | Clock insertion and skew, lane clocks | 350 ps, 80 ps | 177.9 ps, 43.7 ps at worst | run 07 after global route |
-| Port registers against their clock's mean | within 30 ps | core_clk -15 to +72 ps (reference inputs late, missed); lanes and ring within 7 ps | run 06 tree |
+| Port registers against their clock's mean | within 30 ps | core_clk -39 to +37 ps (west reference inputs +35 to +37 ps, the end flops of two scan chains -39 ps; missed); lanes within 18 ps, ring within 6 ps | run 08's tree after global route (estimated parasitics), slow corner |
 | Pointer-bus delay and spread | 900 ps, 200 ps | 191.9 ps, 43.8 ps at worst | run 07 after global route, `scripts/pointer_spread.tcl` |
 | Global-route overflow | 0 | 0 | run 07 |
 | Scan shift, 16 chains | pass | pass on the stitched database and after the tree | run 06, `scripts/scan_shift.py` |
 | Four-state reset check | no unknown control output | pass | `make four-state` |
-| Detailed routing, DRC, LVS, antennas | clean | 27,960 router violations after the first pass, 5,034 after the second; not finished | run 07 |
+| Detailed routing, DRC, LVS, antennas | clean | 27,738 router violations after the first pass, 4,898 after the second; not finished (run 07: 27,960 and 5,034) | run 09 |
 | Static IR drop | 3% per rail | not measured | open |
 
 ## What is closed and what is open
@@ -47,10 +47,11 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- detailed routing of run 07, and with it the GDS, the hand-off views, the ECO and the whole `signoff run` in both modes at both corners (DRC, LVS, antennas, extracted timing, power and IR drop). The first routing pass took 72 minutes and left 27,960 violations, the second 5,034. The ECO, GDS, view and picture stages have therefore not run on this design yet;
+- detailed routing, and with it the GDS, the hand-off views, the ECO and the whole `signoff run` in both modes at both corners (DRC, LVS, antennas, extracted timing, power and IR drop). Run 09's router took 72 minutes for its first pass (27,738 violations) and 105 for its second (4,898), as run 07's did with three times the hold buffers. A density map points at the placement: 10 um bins of 80 to 91% cell density in the channel between two SRAMs and around the reference delay buffer, against 50 to 65% elsewhere (`scripts/density_map.py`, `runs/09_detailed_route_run08.rst`). The ECO, GDS, view and picture stages have run only on trial inputs (the global-route database with estimated parasitics), not on a routed design;
+- a partial `signoff run` on run 09's global-route database (no wires): placement, macros, grid, structure, equiv and gatesim pass. Crossings found lane 3's arm synchronizer first stage feeding a lock-up latch; `flow/scan.tcl` now keeps first stages off the end of every domain's part of a chain, and the ECO stage mends an older database (`flow/scan_mend.tcl`), neither yet judged by the check. The rtl check finds 483 of 12,743 registers whose next states differ, with 311 RTL and 263 netlist registers unpaired, while the bench passes on both netlists; not analysed further;
 - the core clock tree: 531 ps of insertion and 164 ps of skew against 350 ps and 80 ps. The tree builder balances the ungated registers against branches behind one or two clock gates by chains of delay buffers, and the capture SRAMs' clock pins and the west reference input registers come last. A designed trunk with gate copies reached 378 ps and 102 ps, but its gate enables then missed setup by up to 345 ps;
-- port registers within 30 ps of the mean: the reference input registers at the west edge arrive about 72 ps late;
-- hold repair added 13,909 buffers in run 07, 9,961 of which drive only a scan input: shift paths between registers on different branches of the tree, because the chains were ordered by location only. The scan stage now orders each domain's flops by clock gate first, which cut the hold buffers from 13,909 to 4,609 and the cells from 76,697 to 67,397 on the same placement (run 08, global route, setup -13.7 ps at 4 endpoints on estimates); no run with it has been routed yet.
+- port registers within 30 ps of the mean: the reference input registers at the west edge arrive 35 to 37 ps late, behind a repeater on a long branch of the ungated register tree, and two scan chains' end flops 39 ps early;
+- hold repair added 13,909 buffers in run 07, 9,961 of which drive only a scan input. The scan stage now orders each domain's flops by clock gate first, which cut the hold buffers to 4,609 and the cells to 67,397 on the same placement (run 08, global route, setup -13.7 ps at 4 endpoints on estimates); run 09 routes that database.
 
 Not signed off: only a whole `signoff run` that ends in SIGNOFF PASS signs the block off, and none has been made.
 
@@ -68,7 +69,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 | `make synth`, `make floorplan`, `make place` | the flow's front stages |
 | `make scan`, `make cts`, `make global-route`, `make route`, `make gds` | the back-end stages |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty at the slow and the fast corner (each written in a session of its own), netlist, SPEF and the SDC of both modes |
-| `make eco` | timing repair on the routed database, with the changed nets routed again |
+| `make eco` | the last stage, from `route/route.odb` to `final/final.odb`: scan chains mended where a domain's part ends on a synchronizer's first stage, then slew and timing repair on extracted parasitics, with the changed nets routed again |
 | `make signoff` | everything from a clean checkout to the views, then the whole `signoff run` (recorded in `runs/signoff.csv`), the clock, pointer-bus and SLVT reports, the scan shift simulation and the four-state check |
 | `make backend-reports`, `make scan-shift` | the project's own checks on the routed database |
 | `make backend-reports-demo`, `make scan-shift-demo` | the same checks on a bad input, which must fail |
