@@ -27,8 +27,20 @@ The router's own lines (``build/run09/logs/route.log``):
      - 105
      - 4,898
      - 95 min, 5,034
+   * - 2
+     - about 60
+     - 3,777
+     - not reached
+   * - 3
+     - not timed
+     - 517
+     - not reached
+   * - 4
+     - not timed
+     - 105
+     - not reached
 
-Peak memory 33.8 GB. The first pass breaks down as in run 07: most markers are on M2 (7,245 end-of-line keep-outs, 4,812 rechecks, 2,392 shorts) and M3 (1,688 spacing, 3,131 rechecks).
+Peak memory 33.8 GB. The sixth pass (5) was under way when this record was written; the stage's database is written only when the router ends. The first pass breaks down as in run 07: most markers are on M2 (7,245 end-of-line keep-outs, 4,812 rechecks, 2,392 shorts) and M3 (1,688 spacing, 3,131 rechecks).
 
 Run 09 has a third of run 07's hold buffers (4,609 against 13,909) and 9,300 fewer cells, yet its router took as long and left as many markers. The hold buffers on shift paths are therefore not what slows it. A density map of run 08's global route in 10 um bins (``scripts/density_map.py``: cell area over bin area, macros left out) shows where the cells crowd:
 
@@ -49,3 +61,8 @@ Run 09 has a third of run 07's hold buffers (4,609 against 13,909) and 9,300 few
      - the feedback decimator's second stage
 
 against about 50 to 65% in most bins and large empty areas along the east edge and in the north-west and south-west. The bins at x 90 to 100 um lie in the channel between two SRAMs, and over a quarter of their cell area is hold buffers. The next placement should spread these bins (padding or a lower target density there, room at the SRAM pin edges) rather than rely on the router.
+
+Run 10: one site of padding (trial)
+-----------------------------------
+
+A trial from run 09's power grid through global route, with the flow of commit ``8afde76`` changed only by ``set_placement_padding -global -left 1 -right 1`` in every stage that places cells, on 4 threads in a copy outside the repository; the change is not in the repository. At detailed placement its densest bins equal run 07's (64% at most in both), so the crowding comes from what the tree, its delay and load cells and hold repair add later. After global route its densest bins are 74 to 86% (against 80 to 91%), core_clk setup -1.0 ps at 6 endpoints and hold +1.7 ps at the fast corner (estimated parasitics). Padding alone therefore eases the crowding only a little; room for hold buffers in the channel between the SRAMs and fewer delay and load cells in the tree address the rest. Run 10 was not detail-routed.

@@ -112,7 +112,7 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - -26.7
      - +10.0 (fast)
      - 0
-     - 27,738 after the first routing pass, 4,898 after the second
+     - 27,738 after the first routing pass, 4,898 after the second, 105 after the fifth
      - 9,838 at floorplan
      - 59,797 (67,397 with tree and 4,609 hold buffers)
      - ``09_detailed_route_run08.rst``
