@@ -39,8 +39,12 @@ The router's own lines (``build/run09/logs/route.log``):
      - not timed
      - 105
      - not reached
+   * - 5
+     - not timed
+     - 72
+     - not reached
 
-Peak memory 33.8 GB. The sixth pass (5) was under way when this record was written; the stage's database is written only when the router ends. The first pass breaks down as in run 07: most markers are on M2 (7,245 end-of-line keep-outs, 4,812 rechecks, 2,392 shorts) and M3 (1,688 spacing, 3,131 rechecks).
+Peak memory 33.8 GB. The seventh pass (6) was under way when this record was written, and the session's end stops it; the stage's database is written only when the router ends. The first pass breaks down as in run 07: most markers are on M2 (7,245 end-of-line keep-outs, 4,812 rechecks, 2,392 shorts) and M3 (1,688 spacing, 3,131 rechecks).
 
 Run 09 has a third of run 07's hold buffers (4,609 against 13,909) and 9,300 fewer cells, yet its router took as long and left as many markers. The hold buffers on shift paths are therefore not what slows it. A density map of run 08's global route in 10 um bins (``scripts/density_map.py``: cell area over bin area, macros left out) shows where the cells crowd:
 

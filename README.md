@@ -47,7 +47,7 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- detailed routing, and with it the GDS, the hand-off views, the ECO and the whole `signoff run` in both modes at both corners (DRC, LVS, antennas, extracted timing, power and IR drop). Run 09's router took 72 minutes for its first pass (27,738 violations) and 105 for its second (4,898), as run 07's did with three times the hold buffers, and was down to 105 violations after its fifth pass, still running, when these figures were written. A density map points at the placement: 10 um bins of 80 to 91% cell density in the channel between two SRAMs and around the reference delay buffer, against 50 to 65% elsewhere (`scripts/density_map.py`, `runs/09_detailed_route_run08.rst`). The ECO, GDS, view and picture stages have run only on trial inputs (the global-route database with estimated parasitics), not on a routed design;
+- detailed routing, and with it the GDS, the hand-off views, the ECO and the whole `signoff run` in both modes at both corners (DRC, LVS, antennas, extracted timing, power and IR drop). Run 09's router took 72 minutes for its first pass (27,738 violations) and 105 for its second (4,898), as run 07's did with three times the hold buffers, and was down to 105 violations after its fifth pass and 72 after its sixth, still running, when these figures were written. A density map points at the placement: 10 um bins of 80 to 91% cell density in the channel between two SRAMs and around the reference delay buffer, against 50 to 65% elsewhere (`scripts/density_map.py`, `runs/09_detailed_route_run08.rst`). The ECO, GDS, view and picture stages have run only on trial inputs (the global-route database with estimated parasitics), not on a routed design;
 - a partial `signoff run` on run 09's global-route database (no wires): placement, macros, grid, structure, equiv and gatesim pass. Crossings found lane 3's arm synchronizer first stage feeding a lock-up latch; `flow/scan.tcl` now keeps first stages off the end of every domain's part of a chain, and the ECO stage mends an older database (`flow/scan_mend.tcl`), neither yet judged by the check. The rtl check finds 483 of 12,743 registers whose next states differ, with 311 RTL and 263 netlist registers unpaired, while the bench passes on both netlists; not analysed further;
 - the core clock tree: 531 ps of insertion and 164 ps of skew against 350 ps and 80 ps. The tree builder balances the ungated registers against branches behind one or two clock gates by chains of delay buffers, and the capture SRAMs' clock pins and the west reference input registers come last. A designed trunk with gate copies reached 378 ps and 102 ps, but its gate enables then missed setup by up to 345 ps;
 - port registers within 30 ps of the mean: the reference input registers at the west edge arrive 35 to 37 ps late, behind a repeater on a long branch of the ungated register tree, and two scan chains' end flops 39 ps early;
