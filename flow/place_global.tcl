@@ -39,8 +39,46 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$scan_enable getName] \
   -buffer_name scan_en_buffer -net_name scan_en_buffered
 
+# room at the SRAM pin edges
+# Every SRAM input needs several hold buffers, which hold repair places beside
+# the pin edge after the tree. A blockage along each pin edge, outside the
+# macro's halo, keeps the placer's cells off that strip; it is removed once
+# global placement is done, so that the later buffers can use it.
+set pin_room {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  set edge_um [ord::dbu_to_microns [$box getDY]]
+  lassign $sram_pin_room_bounds least most
+  set room [expr {min($most, max($least, $sram_pin_room_per_density * $inputs / $edge_um))}]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set width [ord::microns_to_dbu $room]
+  set clock_box [[$inst findITerm clk] getBBox]
+  if {[$clock_box xMin] < ([$box xMin] + [$box xMax]) / 2} {
+    set x1 [expr {[$box xMin] - $halo}]
+    set x0 [expr {$x1 - $width}]
+  } else {
+    set x0 [expr {[$box xMax] + $halo}]
+    set x1 [expr {$x0 + $width}]
+  }
+  lappend pin_room [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  puts [format "pin room %s: %.2f um for %d inputs" [$inst getName] $room $inputs]
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage $pin_room {
+  odb::dbBlockage_destroy $blockage
+}
 
 # the placer's timing repair adds buffers with no supply
 global_connect

@@ -29,5 +29,13 @@ set short_row 14.0
 set tap_distance 25.0
 
 # placement
-set place_density 0.60
+# The standard cells fill about 29% of the area that the macros leave, so the
+# placer's target density sets how tightly they cluster. At 0.60 the clock
+# tree and hold repair later brought 10 um bins to 80 to 91% (run 09).
+set place_density 0.50
+# room kept free at each SRAM's pin edge during global placement, for the hold
+# buffers of its inputs: this many um of width per input pin per um of edge,
+# between the bounds below
+set sram_pin_room_per_density 0.9
+set sram_pin_room_bounds {2.0 6.0}
 set port_register_depth 3.0
