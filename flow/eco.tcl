@@ -1,6 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 source $flow_dir/built_timing.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/fill.tcl
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports [file dirname $::env(FLOW_OUTPUT)]
@@ -83,7 +84,7 @@ set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_d
 puts "eco detailed route violations: $violations"
 
 # fill and supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+fill_rows
 global_connect
 check_placement -verbose
 

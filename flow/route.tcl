@@ -1,6 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 source $flow_dir/built_timing.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/fill.tcl
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports [file dirname $::env(FLOW_OUTPUT)]
 if {![grt::have_routes]} {
@@ -16,8 +17,12 @@ detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_ma
 set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/route_drc.rpt]]
 puts "detailed route violations: $violations"
 
+# The routed database is kept before fill, so that a failure after the
+# router costs no second routing run.
+write_db [file rootname $::env(FLOW_OUTPUT)]_unfilled.odb
+
 # fill and supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+fill_rows
 global_connect
 check_placement -verbose
 
