@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. No run has finished detailed routing. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min). Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +116,14 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 9,838 at floorplan
      - 59,797 (67,397 with tree and 4,609 hold buffers)
      - ``09_detailed_route_run08.rst``
+   * - 12
+     - ``e9be42b``, placement density 0.50 and room at the SRAM pin edges
+     - detailed route finished (1 violation); the stage stopped in fill and was started again
+     - -24.0 (placed -56.5)
+     - -360.1 (placed -365.0)
+     - -5.5 (fast, 1 endpoint)
+     - 0
+     - 24,811 after the first routing pass, 1 after the thirtieth
+     - 9,838 at floorplan
+     - 60,044 (68,780 with tree and hold buffers)
+     - ``12_spread_placement_routed.rst``

@@ -1,0 +1,138 @@
+Run 12: spread placement, first complete detailed route
+=======================================================
+
+Run 12 rebuilds the frozen RTL (``baa37ef``) from synthesis with the flow of commit ``e9be42b``, on 8 threads, in a fresh build folder. Against run 09 it changes two things in placement, both from run 09's density map (``09_detailed_route_run08.rst``):
+
+- the placer's target density is 0.50 instead of 0.60. The standard cells fill about 29% of the area that the macros leave (9,838 um2 of cells in 33,850 um2), so the target density decides how tightly they cluster, and at 0.60 the tree and hold repair later raised 10 um bins to 80 to 91%;
+- a placement blockage along each SRAM's pin edge, outside its halo, during global placement only (``flow/place_global.tcl``): 0.9 um of width per input pin per um of edge, between 2 and 6 um (5.1 um at the basis SRAM, 3.0 um at the matrix SRAMs, 2 um elsewhere). It is removed once global placement is done, so that hold buffers on the SRAM inputs can use the strip.
+
+Scan chains come from the current ``flow/scan.tcl`` (ordered by clock gate, no domain part ending on a synchronizer's first stage).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 12
+     - Run 07 / 08 / 09
+   * - detailed placement, core_clk setup (slow, placement parasitics)
+     - -56.5 ps at 15 endpoints
+     - -111.1 ps at 5 (run 07)
+   * - densest 10 um bin, placed
+     - 54%
+     - 64%
+   * - hold buffers inserted by the clock stage
+     - 4,371
+     - 4,197 (run 08)
+   * - core_clk after the clock stage's repair
+     - setup +2.0 ps, hold -5.0 ps fast at 16 endpoints
+     - setup +2.9 ps, hold -4.6 ps fast at 12 (run 08)
+   * - global route
+     - no overflow, 15.09% of the resources, 674,014 um
+     - no overflow, 14.08%, 635,648 um (run 08)
+   * - core_clk after global-route repair (estimated parasitics)
+     - setup -24.0 ps at 48 endpoints; hold +20.6 ps slow, -5.5 ps fast at 1 endpoint
+     - setup -13.7 ps at 4; hold +10.0 ps fast (run 08)
+   * - cells after global route
+     - 68,780
+     - 67,397 (run 08)
+   * - densest 10 um bins after global route
+     - one bin of 92% (core x 30 to 40, y 20 to 30 um: tree buffers and the reference buffer's logic), all others at most 70%
+     - 80 to 91% in several bins (run 08)
+
+Wider spreading costs wire: 674,014 um at global route against 635,648 um, and 10 ps more setup slack at global route on estimates.
+
+Router
+------
+
+The router's own lines (``build/run12/logs/route.log`` of the first attempt), 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time (min)
+     - Violations after it
+     - Run 09, same pass
+   * - pin access
+     - 2
+     - not counted
+     - 7 min
+   * - 0
+     - 25
+     - 24,811
+     - 72 min, 27,738
+   * - 1
+     - 32
+     - 3,613
+     - 105 min, 4,898
+   * - 2
+     - 24
+     - 2,550
+     - about 60 min, 3,777
+   * - 3
+     - 19
+     - 127
+     - 517
+   * - 4
+     - 11
+     - 17
+     - 105
+   * - 5 to 7
+     - 33
+     - 1
+     - 72 after pass 5, stopped in pass 6
+   * - 8 to 29
+     - under 2
+     - 1 (one M2 metal spacing)
+     - not reached
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer          M2
+   Metal Spacing        1
+   [INFO DRT-0267] cpu time = 15:17:31, elapsed time = 02:25:25, memory = 29001.35 (MB), peak = 33907.80 (MB)
+   Total wire length = 556894 um.
+   Total number of vias = 767772.
+
+The router finished in 2 h 25 min with one violation, where runs 07 and 09 had not finished in five to six hours: spreading the placement, not the hold buffer count, was what the router needed.
+
+The stage then stopped in fill before it wrote its database::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+``flow/route.tcl`` filled with the LVT fillers only, and the placer fills a row segment only with fillers of its neighbours' flavour. The fill now uses the fillers of all three flavours (``flow/fill.tcl``, shared with the ECO stage; it filled the global-route database with 603,675 fillers), and the route stage writes the routed database before fill as well. The route stage was started again from the same global route at the same thread count, which repeats the router's run.
+
+Trials on the clock stage (not in the repository)
+-------------------------------------------------
+
+Two copies of the clock stage on run 12's scan database, 4 threads, to see whether a tree option moves the core_clk port registers towards the mean. A probe outside the repository takes every register within six cells of a signal port and compares its clock arrival with the mean over all registers of its clock (placement parasitics, both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock stage
+     - core_clk mean, slow / fast (ps)
+     - core_clk insertion and skew, slow (ps)
+     - core_clk port registers beyond 30 ps
+     - hold buffers
+   * - run 12 as built
+     - 431.2 / 301.3
+     - 531.8, 176.6
+     - 189 of 336 register-corner pairs, up to +53 ps (east result outputs)
+     - 4,371
+   * - ``-distance_between_buffers 60``
+     - 419.6 / 293.8
+     - 529.5, 187.5
+     - 213 of 284
+     - 2,333
+   * - ``repair_clock_nets -max_wire_length 60`` after the tree
+     - 499.8 / 325.7
+     - not measured
+     - 122 of 502, now early
+     - 3,048
+
+The late port registers on the east edge (``u_result``'s outputs and the egress registers, +30 to +53 ps) hang on leaf buffers behind a level-three tree net of twelve loads whose wire reads 75 to 95 ps on its own; at the root the ungated register tree has eight BUFx24 delay buffers (176 ps) that balance it against the gated branches. Neither option fixes the port registers; a tree that feeds the edge registers from a tap of that delay chain remains the plan. The lane and ring clocks' port registers lie within 30 ps in every case.

@@ -4,16 +4,16 @@ Wear-EVM is the DPD-aware EVM analyzer of a massive-MIMO radio's front-end SoC. 
 
 ![Placed layout, run 07](runs/placed.png)
 
-**Status: not signed off.** The frozen RTL (commit `baa37ef`) is placed, scan-stitched, clock-tree built and globally routed at full size with no overflow, and meets core_clk setup and hold within 4 ps on global-route estimates (run 07). Run 09 takes the same placement, with scan chains ordered by clock gate (run 08), into detailed routing; it had not finished when these figures were written, so there is no routed database, GDS, hand-off views or whole `signoff run` yet, and the core clock tree misses its insertion and skew targets.
+**Status: not signed off.** The frozen RTL (commit `baa37ef`) is placed, scan-stitched, clock-tree built and globally routed at full size with no overflow (runs 07 to 12). Run 12 spreads the placement (target density 0.50, room at the SRAM pin edges), and its router then finished in 2 h 25 min with one violation, where runs 07 and 09 had not finished in five to six hours; the stage stopped in fill before writing its database (fillers of one flavour only), which is fixed, and the route stage was started again from the same global route. Until it lands there is no routed database, GDS, hand-off views or whole `signoff run`, and the core clock tree misses its insertion and skew targets.
 
 ## Targets and results
 
-Figures are from run 07 (`runs/07_timing_rtl_routed.rst`), the frozen RTL and the flow scripts of commit `baa37ef`, unless the row says otherwise. Slow corner means SS, 0.63 V, 100 C with 5% derates and the uncertainties of the specification, fast corner FF.
+Figures are from run 07 (`runs/07_timing_rtl_routed.rst`), the frozen RTL and the flow scripts of commit `baa37ef`, unless the row says otherwise; run 12 (`runs/12_spread_placement_routed.rst`) is the frozen RTL with the flow of commit `e9be42b`. Slow corner means SS, 0.63 V, 100 C with 5% derates and the uncertainties of the specification, fast corner FF.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow corner | 0 ps | -111.1 ps at 5 endpoints placed, +2.9 ps after the tree and its repair, -3.8 ps at 3 endpoints after global route (estimated parasitics) | run 07 |
-| Hold, slow and fast corners | 0 ps | +12.7 ps slow, +7.9 ps fast after global route (estimated parasitics) | run 07 |
+| core_clk setup, slow corner | 0 ps | run 07: -111.1 ps at 5 endpoints placed, +2.9 ps after the tree and its repair, -3.8 ps at 3 endpoints after global route (estimated parasitics); run 12: -56.5 ps at 15 placed, +2.0 ps after the tree, -24.0 ps at 48 after global route (estimated) | runs 07 and 12 |
+| Hold, slow and fast corners | 0 ps | run 07: +12.7 ps slow, +7.9 ps fast after global route (estimated parasitics); run 12: +20.6 ps slow, -5.5 ps fast at 1 endpoint | runs 07 and 12 |
 | Lane and ring clocks setup | 0 ps | +3,794 ps lanes, +3,064 ps ring | run 07 |
 | Placed cells (no tap, fill or decap) | about 50,000, `MAC_COLUMNS` 1 to 4 | 59,797 at one column; 76,697 with the clock trees and 13,909 hold buffers | run 07 |
 | Utilization at floorplan | 53% | 53.0%, die 291.87 x 189.81 um | run 07 |
@@ -28,10 +28,10 @@ Figures are from run 07 (`runs/07_timing_rtl_routed.rst`), the frozen RTL and th
 | Clock insertion and skew, lane clocks | 350 ps, 80 ps | 177.9 ps, 43.7 ps at worst | run 07 after global route |
 | Port registers against their clock's mean | within 30 ps | core_clk -39 to +37 ps (west reference inputs +35 to +37 ps, the end flops of two scan chains -39 ps; missed); lanes within 18 ps, ring within 6 ps | run 08's tree after global route (estimated parasitics), slow corner |
 | Pointer-bus delay and spread | 900 ps, 200 ps | 191.9 ps, 43.8 ps at worst | run 07 after global route, `scripts/pointer_spread.tcl` |
-| Global-route overflow | 0 | 0 | run 07 |
-| Scan shift, 16 chains | pass | pass on the stitched database and after the tree | run 06, `scripts/scan_shift.py` |
+| Global-route overflow | 0 | 0 (15.09% of the resources used) | run 12 |
+| Scan shift, 16 chains | pass | pass on run 12's global-route database (`scan shift: 16 chains passed, 0 failed (181 s)`); not yet on a routed one | run 12, `scripts/scan_shift.py` |
 | Four-state reset check | no unknown control output | pass | `make four-state` |
-| Detailed routing, DRC, LVS, antennas | clean | 27,738 router violations after the first pass, 4,898 after the second, 105 after the fifth; not finished (run 07: 27,960 and 5,034) | run 09 |
+| Detailed routing, DRC, LVS, antennas | clean | router: 1 violation (M2 spacing) after 30 passes in 2 h 25 min (24,811 after the first); DRC, LVS and antennas not yet run on a routed layout | run 12, `runs/12_spread_placement_routed.rst` |
 | Static IR drop | 3% per rail | not measured | open |
 
 ## What is closed and what is open
@@ -47,7 +47,7 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- detailed routing, and with it the GDS, the hand-off views, the ECO and the whole `signoff run` in both modes at both corners (DRC, LVS, antennas, extracted timing, power and IR drop). Run 09's router took 72 minutes for its first pass (27,738 violations) and 105 for its second (4,898), as run 07's did with three times the hold buffers, and was down to 105 violations after its fifth pass and 72 after its sixth, still running, when these figures were written. A density map points at the placement: 10 um bins of 80 to 91% cell density in the channel between two SRAMs and around the reference delay buffer, against 50 to 65% elsewhere (`scripts/density_map.py`, `runs/09_detailed_route_run08.rst`). The ECO, GDS, view and picture stages have run only on trial inputs (the global-route database with estimated parasitics), not on a routed design;
+- the routed database, and with it the GDS, the hand-off views, the ECO and the whole `signoff run` in both modes at both corners (DRC, LVS, antennas, extracted timing, power and IR drop). Run 12's router finished with one violation in 2 h 25 min (first pass 25 minutes, 24,811 violations; run 09: 72 minutes, 27,738, unfinished after six passes), after the placement was spread to a target density of 0.50 with room kept at each SRAM pin edge during global placement: the densest 10 um bins fell from 80 to 91% to at most 70% after global route, but for one bin of 92% among the tree buffers near the reference buffer. The stage then stopped in fill (DPL-0050, fillers of the LVT flavour only) before writing its database; fill now uses every flavour's fillers, the routed database is written before fill too, and the stage was started again (`runs/12_spread_placement_routed.rst`). The ECO, GDS, view and picture stages have run only on trial inputs (the global-route database with estimated parasitics);
 - a partial `signoff run` on run 09's global-route database (no wires): placement, macros, grid, structure, equiv and gatesim pass. Crossings found lane 3's arm synchronizer first stage feeding a lock-up latch; `flow/scan.tcl` now keeps first stages off the end of every domain's part of a chain, and the ECO stage mends an older database (`flow/scan_mend.tcl`), neither yet judged by the check. The rtl check finds 483 of 12,743 registers whose next states differ, with 311 RTL and 263 netlist registers unpaired, while the bench passes on both netlists; not analysed further;
 - the core clock tree: 531 ps of insertion and 164 ps of skew against 350 ps and 80 ps. The tree builder balances the ungated registers against branches behind one or two clock gates by chains of delay buffers, and the capture SRAMs' clock pins and the west reference input registers come last. A designed trunk with gate copies reached 378 ps and 102 ps, but its gate enables then missed setup by up to 345 ps;
 - port registers within 30 ps of the mean: the reference input registers at the west edge arrive 35 to 37 ps late, behind a repeater on a long branch of the ungated register tree, and two scan chains' end flops 39 ps early;
