@@ -48,7 +48,7 @@ Closed:
 Open, each listed in `signoff/pending`:
 
 - the routed database, and with it the GDS, the hand-off views, the ECO and the whole `signoff run` in both modes at both corners (DRC, LVS, antennas, extracted timing, power and IR drop). Run 12's router finished with one violation in 2 h 25 min (first pass 25 minutes, 24,811 violations; run 09: 72 minutes, 27,738, unfinished after six passes), after the placement was spread to a target density of 0.50 with room kept at each SRAM pin edge during global placement: the densest 10 um bins fell from 80 to 91% to at most 70% after global route, but for one bin of 92% among the tree buffers near the reference buffer. The stage then stopped in fill (DPL-0050, fillers of the LVT flavour only) before writing its database; fill now uses every flavour's fillers, the routed database is written before fill too, and the stage was started again (`runs/12_spread_placement_routed.rst`). The ECO, GDS, view and picture stages have run only on trial inputs (the global-route database with estimated parasitics);
-- a partial `signoff run` on run 09's global-route database (no wires): placement, macros, grid, structure, equiv and gatesim pass. Crossings found lane 3's arm synchronizer first stage feeding a lock-up latch; `flow/scan.tcl` now keeps first stages off the end of every domain's part of a chain, and the ECO stage mends an older database (`flow/scan_mend.tcl`), neither yet judged by the check. The rtl check finds 483 of 12,743 registers whose next states differ, with 311 RTL and 263 netlist registers unpaired, while the bench passes on both netlists; not analysed further;
+- a partial `signoff run` on run 09's global-route database (no wires): placement, macros, grid, structure, equiv and gatesim pass. Crossings found lane 3's arm synchronizer first stage feeding a lock-up latch; `flow/scan.tcl` now keeps first stages off the end of every domain's part of a chain, and the ECO stage mends an older database (`flow/scan_mend.tcl`), neither yet judged by the check. The rtl check finds 483 of 12,743 registers whose next states differ, with 311 RTL and 263 netlist registers unpaired, while the bench passes on both netlists. It fails the same way on run 12's synthesised netlist, so synthesis is the cause: it infers memories from the RTL's unpacked arrays and maps them to flops without the arrays' names. Synthesised with read_slang's `--no-implicit-memories`, the netlist passes the rtl check (all items, 772 s), but no layout has yet been built from that synthesis;
 - the core clock tree: 531 ps of insertion and 164 ps of skew against 350 ps and 80 ps. The tree builder balances the ungated registers against branches behind one or two clock gates by chains of delay buffers, and the capture SRAMs' clock pins and the west reference input registers come last. A designed trunk with gate copies reached 378 ps and 102 ps, but its gate enables then missed setup by up to 345 ps;
 - port registers within 30 ps of the mean: the reference input registers at the west edge arrive 35 to 37 ps late, behind a repeater on a long branch of the ungated register tree, and two scan chains' end flops 39 ps early;
 - hold repair added 13,909 buffers in run 07, 9,961 of which drive only a scan input. The scan stage now orders each domain's flops by clock gate first, which cut the hold buffers to 4,609 and the cells to 67,397 on the same placement (run 08, global route, setup -13.7 ps at 4 endpoints on estimates); run 09 routes that database.
