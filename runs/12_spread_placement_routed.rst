@@ -135,4 +135,4 @@ Two copies of the clock stage on run 12's scan database, 4 threads, to see wheth
      - 122 of 502, now early
      - 3,048
 
-The late port registers on the east edge (``u_result``'s outputs and the egress registers, +30 to +53 ps) hang on leaf buffers behind a level-three tree net of twelve loads whose wire reads 75 to 95 ps on its own; at the root the ungated register tree has eight BUFx24 delay buffers (176 ps) that balance it against the gated branches. Neither option fixes the port registers; a tree that feeds the edge registers from a tap of that delay chain remains the plan. The lane and ring clocks' port registers lie within 30 ps in every case.
+The late port registers on the east edge (``u_result``'s outputs and the egress registers, +30 to +53 ps) hang on leaf buffers behind a level-three tree net of twelve loads whose wire reads 75 to 95 ps on its own; at the root the ungated register tree has eight BUFx24 delay buffers (176 ps) that balance it against the gated branches. Neither option fixes the port registers. A third trial (a script outside the repository, on run 12's built tree) took each leaf buffer whose port registers averaged 20 ps or more from the mean, hung its input one to three tree levels higher, and padded it with BUFx4 clock buffers where that made it early, keeping the first choice within 10 ps. Each leaf read well on its own (for example +46.7 ps to -5.3 ps with one pad buffer), but the moves load the upper tree nets with long wires, so every earlier move drifted: after all of them the worst port register was 66.5 ps late, against 53.3 ps before. Such a fix needs a buffer of its own at each group, or a tree that feeds the edge registers from a tap of the root delay chain. The lane and ring clocks' port registers lie within 30 ps in every case.
