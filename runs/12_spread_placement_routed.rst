@@ -104,7 +104,7 @@ The stage then stopped in fill before it wrote its database::
 
    [ERROR DPL-0050] No fillers found for RVTN.
 
-``flow/route.tcl`` filled with the LVT fillers only, and the placer fills a row segment only with fillers of its neighbours' flavour. The fill now uses the fillers of all three flavours (``flow/fill.tcl``, shared with the ECO stage; it filled the global-route database with 603,675 fillers), and the route stage writes the routed database before fill as well. The route stage was started again from the same global route at the same thread count, which repeats the router's run.
+``flow/route.tcl`` filled with the LVT fillers only, and the placer fills a row segment only with fillers of its neighbours' flavour. The fill now uses the fillers of all three flavours (``flow/fill.tcl``, shared with the ECO stage; it filled the global-route database with 603,675 fillers), and the route stage writes the routed database before fill as well. The route stage was started again from the same global route at the same thread count. It repeated the router's run pass for pass (24,811, 3,613, 2,550, 127, 17, 9, then 1) and wrote ``route/route.odb``; on its extracted parasitics the stage's own summary reads core_clk setup -1.3 ps at 2 endpoints, hold +12.3 ps slow and -7.4 ps fast at 99 endpoints.
 
 Trials on the clock stage (not in the repository)
 -------------------------------------------------
@@ -136,3 +136,37 @@ Two copies of the clock stage on run 12's scan database, 4 threads, to see wheth
      - 3,048
 
 The late port registers on the east edge (``u_result``'s outputs and the egress registers, +30 to +53 ps) hang on leaf buffers behind a level-three tree net of twelve loads whose wire reads 75 to 95 ps on its own; at the root the ungated register tree has eight BUFx24 delay buffers (176 ps) that balance it against the gated branches. Neither option fixes the port registers. A third trial (a script outside the repository, on run 12's built tree) took each leaf buffer whose port registers averaged 20 ps or more from the mean, hung its input one to three tree levels higher, and padded it with BUFx4 clock buffers where that made it early, keeping the first choice within 10 ps. Each leaf read well on its own (for example +46.7 ps to -5.3 ps with one pad buffer), but the moves load the upper tree nets with long wires, so every earlier move drifted: after all of them the worst port register was 66.5 ps late, against 53.3 ps before. Such a fix needs a buffer of its own at each group, or a tree that feeds the edge registers from a tap of the root delay chain. The lane and ring clocks' port registers lie within 30 ps in every case.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/wear_evm.toml -D build=build/run12raw --record -j 8``, where ``build/run12raw`` holds the synthesised netlist, the routed database as the route stage wrote it (no ECO) and a GDS streamed from its DEF by ``flow/gds.py``. It took about 26 minutes. The tool's verdict::
+
+   SIGNOFF FAIL wear_evm (not signed off): 7 passed; failed: gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, constrained, exceptions, record; open: rtl, routing, slack, clocks, electrical, sdc; not applicable: frozen, rebuilt, levels, faults
+
+Each of the seventeen failed checks failed on one item only, ``nothing fails under the pending row ...: remove the row``: they pass on this database, and their rows are now out of ``signoff/pending``. The checks left open, with the tool's worst lines:
+
+- routing: ``rules/Metal_Spacing/M2: 1 ... inst:u_spectral.u_capture_bank1.u_macro and u_spectral.u_capture_bank1.read_data[8] at 186.401 22.527 um``;
+- slack: ``setup/func/SS: -0.36919 ns ... scan_lockup_0_0/Q to lane_slice[0].u_ingress.buffer[0].payload[57]$_DFF_P_/SI; 3 of 26821 endpoints miss``; ``hold/func/FF: -0.007355 ns ... to u_basis.u_basis_ram.u_macro/wd_in[199]; 99 of 26810 endpoints miss``; ``hold/shift/SS: -0.26692 ns, u_ring.request$_SDFFE_PN0P_/QN to u_registers.u_request_sync.meta$_SDFF_PN0_/D; 327 of 26821 endpoints miss``; ``output_hold/shift/SS: -0.09487 ns ... to ring_out_data[0]; 17 of 173 endpoints miss``. Shift setup has 4.6 ns to spare;
+- clocks: ``port_skew/func/SS/core_clk: 0.068126 ns (at most 0.047059), u_spectral.u_multiplier.product_imag[7]$_DFF_P_/CLK at 0.4625, mean 0.3944; 6 of 276 port registers over``; ``slew/func/TT: 181.92 ps (at most 60), u_result.skid_nonlinear[10]$_DFFE_PP_/CLK; 13 of 12970 pins over``;
+- electrical: ``slew/func/SS: 17 pins over; worst clkbuf_leaf_131_u_spectral.gated_clk/A 0.4415 ns (at most 0.32)``;
+- sdc: ``input_delay/func: scan_in[10], scan_in[11], scan_in[12] and 9 more: [0, 0] ns against the mean clock arrival at SS (max above 0)``, and the same for scan_out;
+- rtl: ``483 of 12743 registers' next states differ from the RTL``, as on the synthesised netlist (see the README).
+
+Figures (``runs/signoff.csv``, written by the command's ``--record``): power 65.6 mW of which 48.9 mW in the SRAMs, IR drop 0.87% (6.1 mV), utilisation 55.8%, 68,780 placed cells, 556,890 um of wire, DRC 0 violations.
+
+The project's own checks on the same database (extracted parasitics):
+
+::
+
+   core_clk    slow           521.5        313.3      208.1 FAIL
+   core_clk    fast           413.9        217.7      196.3 FAIL
+   lane_rclk3  slow           159.7        115.6       44.2 ok
+   write_pointer3  slow     4           136.5            25.8 ok
+   read_pointer0   slow     4           169.6             8.8 ok
+   pointer spread passed
+   cells 68780 lvt 17754 rvt 44721 slvt 6305
+   slvt_pct 9.17 limit 28.00
+   scan shift: 16 chains passed, 0 failed (217 s)
+
+The ECO stage, ``make gds`` and the views were not run on this database in this run.

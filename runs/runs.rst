@@ -118,10 +118,10 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - ``09_detailed_route_run08.rst``
    * - 12
      - ``e9be42b``, placement density 0.50 and room at the SRAM pin edges
-     - detailed route finished (1 violation); the stage stopped in fill and was started again
-     - -24.0 (placed -56.5)
-     - -360.1 (placed -365.0)
-     - -5.5 (fast, 1 endpoint)
+     - detailed route (1 violation) and the first whole sign-off run, before the ECO stage
+     - -1.3 routed, extracted (-24.0 global route, -56.5 placed)
+     - -2.6 routed (-360.1 global route)
+     - -7.4 (fast, 99 endpoints, routed)
      - 0
      - 24,811 after the first routing pass, 1 after the thirtieth
      - 9,838 at floorplan
