@@ -8,6 +8,12 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c "i
 export VERILOG_INCLUDE_DIRS ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['inc'] or []))"))
 export SDC_FILE = $(PROJECT_ROOT)/flow/synth.sdc
 export SYNTH_HDL_FRONTEND = slang
+# Memories are inferred only where the RTL asks for them. Implicit inference
+# mapped unpacked arrays, such as the halfband stages' delay lines, to flops
+# without the arrays' names, which the sign-off rtl check could not pair with
+# the RTL (483 registers); with this option the check passes on the
+# synthesised netlist.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 # sram views
 export ADDITIONAL_LEFS = $(foreach ram,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
