@@ -52,7 +52,7 @@ Open, each listed in `signoff/pending`:
 - slack: the lock-up latch path scan_lockup_0_0 into a lane flop's SI is timed in func by the committed SDC (-369 ps; the flow leaves lock-up latch paths out of func); 99 SRAM data inputs miss fast hold by up to 7.4 ps; in shift mode the functional crossings into synchronizers become single-clock paths between trees of about 150 and 520 ps and miss hold by up to 267 ps at 327 endpoints, and ring_out_data misses output hold by 95 ps;
 - clocks and electrical: 6 of 276 core_clk port registers lie more than 47 ps from the mean (worst +68 ps), 13 clock pins see 181.9 ps of slew at the typical corner against 60 ps behind a long level-three tree wire, and 17 pins exceed the 320 ps slew limit at the inputs of u_spectral's gated-clock leaf buffers;
 - sdc: the scan ports' functional budgets of [0, 0] ns, which the check rejects (it wants a maximum above 0);
-- rtl: synthesis maps the RTL's unpacked arrays to memories and then to flops without their names, so the check cannot pair them (483 registers differ on the synthesised netlist as on the routed one); a synthesis with read_slang's `--no-implicit-memories` passes the check on its own netlist, and no layout has yet been built from it;
+- rtl: synthesis maps the RTL's unpacked arrays to memories and then to flops without their names, so the check cannot pair them (483 registers differ on the synthesised netlist as on the routed one); a synthesis with read_slang's `--no-implicit-memories` passes the check on its own netlist; `flow/config.mk` sets it since commit `ac498d8`, after run 12, and no layout has yet been built from it;
 - the core clock tree: 521.5 ps of insertion and 208.1 ps of skew against 350 ps and 80 ps (run 12, routed). The tree builder balances the ungated registers against the gated branches with eight delay buffers at the root; clock-stage trials in run 12 did not move it.
 
 Not signed off: only a whole `signoff run` that ends in SIGNOFF PASS signs the block off. The first whole run (run 12, routed, before the ECO stage) ended SIGNOFF FAIL; with the pending list brought up to date it leaves routing, slack, clocks, electrical, sdc and rtl open.
