@@ -169,4 +169,8 @@ The project's own checks on the same database (extracted parasitics):
    slvt_pct 9.17 limit 28.00
    scan shift: 16 chains passed, 0 failed (217 s)
 
-The ECO stage, ``make gds`` and the views were not run on this database in this run.
+``make gds`` and the views were not run on this database in this run. The ECO stage (``make eco``) was started on it after the sign-off run: it mended no chain (``eco: scan chains mended at 0 synchronizer stages``), inserted 313 hold buffers and 3 slew buffers, took up 1,546 nets, and its detailed route then stopped six minutes in::
+
+   [ERROR DRT-1231] Pin u_reference.buffer\[13\].stored\[9\]$_DFF_P_/D does not have access point
+
+so it wrote no database. The pin's net was not among those taken up; the stage needs to take up the wires of such nets too and route again.

@@ -47,7 +47,7 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- the ECO stage, the GDS of the `make gds` target and the hand-off views on a routed database: the whole `signoff run` of run 12 judged the routed database as the route stage wrote it, with a GDS streamed from its DEF by `flow/gds.py` (`runs/12_spread_placement_routed.rst`). The ECO stage, which repairs the fast hold misses at the SRAM inputs, has run only on a trial input;
+- the ECO stage, the GDS of the `make gds` target and the hand-off views on a routed database: the whole `signoff run` of run 12 judged the routed database as the route stage wrote it, with a GDS streamed from its DEF by `flow/gds.py` (`runs/12_spread_placement_routed.rst`). The ECO stage, which repairs the fast hold misses at the SRAM inputs, was started on run 12's routed database and stopped in its detailed route (DRT-1231: a flop's D pin on a net that it had not taken up found no access point), so it wrote no database;
 - routing: one M2 spacing violation between capture bank 1 and its read_data[8] net, left by the router;
 - slack: the lock-up latch path scan_lockup_0_0 into a lane flop's SI is timed in func by the committed SDC (-369 ps; the flow leaves lock-up latch paths out of func); 99 SRAM data inputs miss fast hold by up to 7.4 ps; in shift mode the functional crossings into synchronizers become single-clock paths between trees of about 150 and 520 ps and miss hold by up to 267 ps at 327 endpoints, and ring_out_data misses output hold by 95 ps;
 - clocks and electrical: 6 of 276 core_clk port registers lie more than 47 ps from the mean (worst +68 ps), 13 clock pins see 181.9 ps of slew at the typical corner against 60 ps behind a long level-three tree wire, and 17 pins exceed the 320 ps slew limit at the inputs of u_spectral's gated-clock leaf buffers;
