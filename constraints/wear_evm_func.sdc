@@ -58,11 +58,14 @@ set_output_delay {*}$outside -min 0 [get_ports {res_valid res_rb* res_linear* re
 
 # scan ports
 # scan_en is held low, so the chains carry no data here, but an SDFH keeps its
-# SI checks whatever SE is. The ports are timed at the core clock, and a chain
-# that starts or ends in another domain falls under the crossing bounds below.
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# SI checks whatever SE is. The specification budgets the scan ports in shift
+# mode only; here they take the tightest budgets of the core's own ports
+# (res_ready's input, the egress outputs'). They are timed at the core clock,
+# and a chain that starts or ends in another domain falls under the crossing
+# bounds below.
+set_input_delay {*}$outside -max 420 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 380 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # register ring
@@ -114,3 +117,16 @@ set_max_delay -ignore_clock_latency 941.176 -from [get_clocks core_clk] -to [get
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # and the same toward the ring
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# lock-up latches
+# A lock-up latch joins two clock trees of a scan chain, and carries data only
+# in shift mode, where the scan clock drives both. Here scan_en is low, so its
+# output reaches only the SI pin of a flop that loads D, and the crossing
+# bound of one core period above would time a path that carries nothing from
+# the latch's opening edge. It keeps a bound of two core periods, so that the
+# path stays constrained. The latches are stitched in after placement, so the
+# bound stands only where they exist.
+if {[llength [get_pins -quiet scan_lockup_*/Q]] > 0} {
+  # latch output to the next chain's SI, two core periods
+  set_max_delay -ignore_clock_latency 1882.352 -through [get_pins scan_lockup_*/Q]
+}

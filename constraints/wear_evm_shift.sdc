@@ -31,3 +31,16 @@ set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# crossings' capture flops
+# Here every clock root carries the scan clock, so the functional crossings
+# from the lane and ring trees into the core tree, and back, become paths of
+# one clock between trees of different insertion delay. scan_en is held at 1,
+# so each of these scan flops loads SI and the value at its D pin is never
+# stored; only their D pins' hold checks are left out. The functional mode
+# times the same pins under the crossing bounds. scripts/shift_exceptions.tcl
+# shows, on the layout, that each pin matched here is the D pin of a scan flop
+# whose SE net is scan_en.
+set shift_unused_d [get_pins {*_sync.meta*/D u_release.word*/D u_registers.access_*/D u_ring.response_data*/D}]
+# D pins of the crossings' capture flops, hold only
+set_false_path -hold -to $shift_unused_d

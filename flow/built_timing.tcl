@@ -4,11 +4,20 @@ read_sdc $project_dir/constraints/wear_evm_func.sdc
 # scan_en is left free in the flow, so that repair also sees the shift paths
 # from each QN to the next SI. Sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
-# A lock-up latch joins two clock trees only in shift mode, where one clock
-# drives both. Under the functional clocks its path would be timed between
-# unrelated periods, so the flow leaves it out.
-set_false_path -through [get_pins scan_lockup_*/Q]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}]
+
+# ring outputs in shift mode
+# Shift mode holds every output to the scan clock's mean arrival, which the
+# core tree sets, while the ring's outputs leave its short tree and missed
+# that hold by 95 ps (run 12). The flow holds them to the core clock's latest
+# mean arrival, so that hold repair gives them the delay. It is called once
+# parasitics are known.
+proc hold_ring_outputs {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set latest [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values $means]]]
+  set_min_delay [expr {$latest + 10.0}] -to [get_ports {ring_out_valid ring_out_data*}]
+  puts "ring outputs held to [format %.1f [expr {$latest + 10.0}]] ps"
+}

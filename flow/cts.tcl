@@ -67,6 +67,7 @@ detailed_placement
 # port budgets now count from the built tree
 source $flow_dir/built_timing.tcl
 estimate_parasitics -placement
+hold_ring_outputs
 timing_summary cts_tree
 
 # repair

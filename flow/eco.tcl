@@ -11,6 +11,7 @@ set spef [file rootname $::env(FLOW_INPUT)].spef
 foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
+hold_ring_outputs
 timing_summary eco_before
 
 # cells as routed
@@ -57,12 +58,8 @@ set touched [dict create]
 foreach net $scan_touched {
   dict set touched [$net getName] $net
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-    continue
-  }
+proc take_up {inst touched_name} {
+  upvar $touched_name touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -70,16 +67,73 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed {}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  dict lappend rows [[$inst getBBox] yMin] $inst
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+    continue
+  }
+  lappend changed $inst
+  take_up $inst touched
+}
+
+# The router stopped in pin access (DRT-1231, run 12) at an unchanged flop's
+# pin next to a moved cell, whose net had kept its wires. The nets of every
+# cell that abuts a changed one within a micron in its row are taken up too.
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+      continue
+    }
+    take_up $other touched
+    dict set neighbours [$other getName] 1
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells in reach, [dict size $touched] nets to route again"
 
 # route the changed nets
+# Should pin access still fail at a pin, that pin's cell has its nets taken
+# up and the route is run again.
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $reports/eco_route_attempt.log
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set handle [open $reports/eco_route_attempt.log]
+  set output [read $handle]
+  close $handle
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set again [dict create]
+  take_up $inst again
+  foreach net [dict values $again] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: pin access failed at $pin_name, [dict size $again] nets taken up, route attempt [expr {$attempt + 1}]"
+}
 set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]
 puts "eco detailed route violations: $violations"
 

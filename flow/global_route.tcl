@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+hold_ring_outputs
 timing_summary global_route_before_repair
 
 # repair on the routed estimate

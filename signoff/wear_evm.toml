@@ -98,13 +98,14 @@ reason = "lock-up latches where a scan chain passes from one clock tree to the n
 
 # The specification budgets the scan ports in shift mode only. In functional
 # mode scan_en is low and the chains carry nothing, but the scan flops keep
-# their SI checks, so the ports are timed with no external delay.
+# their SI checks, so the ports take the tightest budgets of the core's own
+# ports: res_ready's input and the egress outputs'.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.38]
