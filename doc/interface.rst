@@ -192,13 +192,13 @@ All inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF. I
      - in
      - south
      - shift clock
-     -
+     - input 3.0 ns in shift mode, ``scan_in`` 420 ps at ``core_clk`` in ``func``
      - scan enable and chain inputs, 0 in functional mode
    * - ``scan_out[15:0]``
      - out
      - south
      - shift clock
-     -
+     - output 3.0 ns in shift mode, 380 ps at ``core_clk`` in ``func``
      - chain outputs, tied low in the RTL and connected when the chains are stitched
 
 Lane inputs

@@ -1,0 +1,4 @@
+set_case_analysis 1 [get_ports scan_en]
+
+# one scan input among the capture flops' D pins
+set shift_unused_d [get_pins {*_sync.meta*/D u_release.word*/D u_registers.access_*/D u_ring.response_data*/D u_ring.response_data[0]*/SI}]
