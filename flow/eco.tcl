@@ -41,6 +41,10 @@ set mended [scan_mend $block $::env(FLOW_BUILD)/reports/scan_chains.txt \
   [file dirname $::env(FLOW_OUTPUT)]/scan_chains.txt]
 puts "eco: scan chains mended at [llength $mended] synchronizer stages"
 
+# port registers within 28 ps of their clock's mean arrival
+source $flow_dir/clock_balance.tcl
+set clock_touched [balance_port_registers core_clk 28.0 25.0]
+
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
@@ -55,7 +59,7 @@ check_placement -verbose
 # The wires of every net on a changed, moved or new cell are taken up and
 # routed again, since the router keeps a routed net as it is.
 set touched [dict create]
-foreach net $scan_touched {
+foreach net [concat $scan_touched $clock_touched] {
   dict set touched [$net getName] $net
 }
 proc take_up {inst touched_name} {
