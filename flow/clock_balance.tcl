@@ -242,3 +242,66 @@ proc register_spread {clock registers} {
   }
   return [list $early $late]
 }
+
+# clock nets whose loads see too slow an edge
+# The tree builder can leave a buffer tens of microns from the sinks it
+# drives, and the wire then gives their inputs over 400 ps of slew at the
+# slow corner. Such a net gets a buffer at the centre of its loads, which
+# then carries the long wire's load alone. Returns the nets that changed.
+proc split_slow_clock_nets {buffer_limit_ps register_limit_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set changed {}
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+        if {[[$iterm getInst] findITerm QN] ne "NULL"} {
+          incr registers
+        }
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      continue
+    }
+    set limit [expr {$registers ? $register_limit_ps : $buffer_limit_ps}]
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    while {[$block findInst clock_split_$count] ne "NULL"} {
+      incr count
+    }
+    set name clock_split_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    set split [odb::dbNet_create $block ${name}_net]
+    $split setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $split
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split
+    lappend changed $net $split
+    puts [format "clock split: %s, %d loads at up to %.1f ps, behind %s" [$net getName] [llength $loads] $worst $name]
+  }
+  puts "clock split: [expr {[llength $changed] / 2}] nets"
+  return $changed
+}

@@ -41,9 +41,12 @@ set mended [scan_mend $block $::env(FLOW_BUILD)/reports/scan_chains.txt \
   [file dirname $::env(FLOW_OUTPUT)]/scan_chains.txt]
 puts "eco: scan chains mended at [llength $mended] synchronizer stages"
 
-# port registers within 28 ps of their clock's mean arrival
+# clock nets split where their loads' slew exceeds 250 ps at a buffer or
+# 90 ps at a register (60 ps at the typical corner), then port registers
+# within 28 ps of their clock's mean arrival
 source $flow_dir/clock_balance.tcl
-set clock_touched [balance_port_registers core_clk 28.0 25.0]
+set clock_touched [split_slow_clock_nets 250.0 90.0]
+lappend clock_touched {*}[balance_port_registers core_clk 28.0 25.0]
 
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
