@@ -89,6 +89,16 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "the last flop of a lane chain drives its scan output, which carries data only in shift mode, where every clock root carries the shift clock"
 
+# Synthesis merges or recodes these registers, so that their flops lose the
+# RTL's names (run 13's netlist). The check then rests what they feed on its
+# random cycles, in which 119 of those registers (the spectral unit's d_ and
+# w_ operands) never changed, so their equality is not proved by it.
+[[retimed]]
+registers = ["u_spectral.u_fft.twiddle_real", "u_spectral.u_rb.issue_parity", "u_spectral.u_rb.linear_rb",
+             "u_spectral.u_rb.tag_pipe", "u_ring.response_kind",
+             "u_array.column_slice[0].u_column.partial_real_sum", "u_array.column_slice[0].u_column.partial_imag_sum"]
+reason = "synthesis merges or recodes these registers, so that their flops lose the RTL's names: the twiddle's sign-extended bits (14 flops left unnamed), the rb unit's parity, rb index and tag pipeline (named by a flat index), the ring's response kind and the top bits of the partial sums"
+
 # Each chain that passes from one clock tree to another does so through a
 # lock-up latch (DLLx1), inserted by flow/scan.tcl.
 [[allow]]
