@@ -89,8 +89,9 @@ foreach inst [$block getInsts] {
 
 # The router stopped in pin access (DRT-1231, run 12) at an unchanged flop's
 # pin next to a moved cell, whose net had kept its wires. The nets of every
-# cell that abuts a changed one within a micron in its row are taken up too.
-set reach [expr {[$block getDbUnitsPerMicron]}]
+# cell that abuts a changed one in its row (0.2 um apart at most) are taken
+# up too.
+set reach [expr {[$block getDbUnitsPerMicron] / 5}]
 set neighbours [dict create]
 foreach inst $changed {
   set box [$inst getBBox]
@@ -111,8 +112,9 @@ foreach net [dict values $touched] {
 puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells in reach, [dict size $touched] nets to route again"
 
 # route the changed nets
-# Should pin access still fail at a pin, that pin's cell has its nets taken
-# up and the route is run again.
+# Should pin access still fail at a pin, the nets of that pin's cell and of
+# its neighbours within 2 um in its row are taken up and the route is run
+# again.
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 for {set attempt 1} {1} {incr attempt} {
   utl::teeFileBegin $reports/eco_route_attempt.log
@@ -127,13 +129,18 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
     error $message
   }
-  set pin_name [string map {\\ {}} $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
   if {$inst eq "NULL"} {
     error $message
   }
   set again [dict create]
-  take_up $inst again
+  set box [$inst getBBox]
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= [$box xMin] - 10 * $reach && [$other_box xMin] <= [$box xMax] + 10 * $reach} {
+      take_up $other again
+    }
+  }
   foreach net [dict values $again] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
