@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min). Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,14 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 9,838 at floorplan
      - 60,044 (68,780 with tree and hold buffers)
      - ``12_spread_placement_routed.rst``
+   * - 13
+     - ``32cfd27``, named registers in synthesis, constraint fixes, ECO clock balance
+     - detailed route (0 violations) and a whole sign-off run before the ECO stage; the ECO's route stopped for time
+     - -17.9 routed, extracted (-18.5 global route, -68.1 placed)
+     - -18.8 routed
+     - -7.6 (fast, 25 endpoints, routed)
+     - 0
+     - 24,883 after the first routing pass, 0 after the seventh
+     - 9,838 at floorplan
+     - 60,179 (68,645 with tree and hold buffers)
+     - ``13_constraints_eco_routed.rst``
