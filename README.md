@@ -55,7 +55,7 @@ Open, each listed in `signoff/pending`:
 
 The rtl check passes on run 13's routed database with seven registers that synthesis merges or recodes listed under `[[retimed]]` in `signoff/wear_evm.toml`. It then rests what they feed on 20,000 random cycles, in which 119 registers behind them (the spectral unit's d_ and w_ operands) never changed, so their equality with the RTL is not proved by that check; 145 of 39,783 compare points rest on the random cycles.
 
-Not signed off: only a whole `signoff run` that ends in SIGNOFF PASS signs the block off. Run 13's whole run on the routed database ended SIGNOFF FAIL; with the pending list brought up to date it leaves slack, clocks and electrical open. Run 13's figures come from the layout of commit `32cfd27`; later commits change only the ECO stage, the sign-off configuration's pending list and the documents.
+Not signed off: only a whole `signoff run` that ends in SIGNOFF PASS signs the block off. Run 13's whole run on the routed database ended SIGNOFF FAIL; with the pending list brought up to date it leaves slack, clocks and electrical open. Run 13's figures come from the layout of commit `32cfd27`; later commits change only the ECO stage, the back-end stages' list of inputs, the pending list and the documents.
 
 ## Tools
 
