@@ -21,3 +21,33 @@ proc hold_ring_outputs {} {
   set_min_delay [expr {$latest + 10.0}] -to [get_ports {ring_out_valid ring_out_data*}]
   puts "ring outputs held to [format %.1f [expr {$latest + 10.0}]] ps"
 }
+
+# reset ports in shift mode
+# The functional mode gives the reset ports no hold requirement, since the
+# synchronizers take any phase. Shift mode times them against the scan
+# clock's mean arrival over every register of every tree, which missed hold
+# at the core tree's synchronizers by 52.6 ps (run 13). The flow gives each
+# reset port a minimum delay of minus that mean, at the corner where it is
+# smallest, plus 10 ps, so that hold repair gives the paths their delay. At
+# the slow corner this asks for more than shift mode does. It is called once
+# parasitics are known.
+proc hold_reset_ports {} {
+  set sums [dict create]
+  set count 0
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure [get_name $clock]] name pins means
+    set registers [dict size $pins]
+    dict for {corner time} $means {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time * $registers}]
+    }
+    incr count $registers
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap total [dict values $sums] {expr {$total / $count}}]]
+  set bound [expr {10.0 - [sta::time_sta_ui $earliest]}]
+  foreach port [get_ports *rst_n*] {
+    unset_path_exceptions -hold -from $port
+    set_min_delay $bound -from $port
+  }
+  puts "reset ports held to [format %.1f $bound] ps"
+}
+

@@ -130,6 +130,8 @@ proc balance_port_registers {clock limit_ps reach_um} {
     puts [format "clock balance: %s from %s (%.1f ps) to %s (%.1f ps)" $name [$current getName] $now [$best getName] $best_off]
   }
 
+  estimate_edited_nets [dict values $changed]
+
   # Registers that found no later leaf get a delay buffer of their own on
   # their leaf net, from the fastest buffer to the slowest, until none is
   # early beyond the limit or one would be late beyond it.
@@ -171,6 +173,7 @@ proc balance_port_registers {clock limit_ps reach_um} {
       $clock_pin disconnect
       $clock_pin connect $delayed
     }
+    estimate_edited_nets [list $net $delayed]
     incr delays
     set chosen BUFx6f_ASAP7_75t_SL
     foreach master {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R} {
@@ -243,16 +246,33 @@ proc register_spread {clock registers} {
   return [list $early $late]
 }
 
+# parasitics of edited nets
+# The ECO reads the routed database's extracted parasitics; a net that it
+# creates or whose pins it moves is estimated from placement instead, with the
+# clock wire resistance that the routed tree showed, so that no edited net is
+# timed without wire. Returns nothing.
+proc estimate_edited_nets {nets} {
+  foreach net $nets {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net ne "NULL" && $sta_net ne ""} {
+      est::estimate_parasitic_net $sta_net
+    }
+  }
+  sta::delays_invalid
+}
+
 # clock nets whose loads see too slow an edge
-# The tree builder can leave a buffer tens of microns from the sinks it
-# drives, and the wire then gives their inputs over 400 ps of slew at the
-# slow corner. Such a net gets a buffer at the centre of its loads, which
-# then carries the long wire's load alone. Returns the nets that changed.
-proc split_slow_clock_nets {buffer_limit_ps register_limit_ps} {
+# The tree builder left some branch buffers 50 to 70 um from the leaf buffers
+# they drive (run 13: 14 leaf inputs at up to 398 ps of slew at the fast
+# corner). Such a driver is moved to the centre of its loads, so that the long
+# wire carries its one input pin and not all of its loads; the tree keeps its
+# depth. Registers' nets are left as they are, since a buffer added in front
+# of a leaf's registers would move them away from the rest of the tree.
+# Returns the nets that changed.
+proc move_slow_clock_drivers {buffer_limit_ps min_move_um} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set min_move [expr {$min_move_um * [$block getDbUnitsPerMicron]}]
   set changed {}
-  set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -265,43 +285,101 @@ proc split_slow_clock_nets {buffer_limit_ps register_limit_ps} {
         set driver [$iterm getInst]
       } else {
         lappend loads $iterm
-        if {[[$iterm getInst] findITerm QN] ne "NULL"} {
+        if {[[$iterm getInst] findITerm A] eq "NULL"} {
           incr registers
         }
       }
     }
-    if {$driver eq "" || [llength $loads] < 2} {
+    if {$driver eq "" || $registers || [llength $loads] < 2
+        || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
-    set limit [expr {$registers ? $register_limit_ps : $buffer_limit_ps}]
     set worst 0.0
     foreach iterm $loads {
       set pin [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    if {$worst <= $limit} {
+    if {$worst <= $buffer_limit_ps} {
       continue
     }
     set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
     set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
-    while {[$block findInst clock_split_$count] ne "NULL"} {
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$driver getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < $min_move} {
+      continue
+    }
+    $driver setPlacementStatus PLACED
+    $driver setLocation $x $y
+    set input [[$driver findITerm A] getNet]
+    lappend changed $net $input
+    puts [format "clock move: %s, %d loads at up to %.1f ps, from (%.1f %.1f) to (%.1f %.1f)" [$driver getName] \
+      [llength $loads] $worst [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  estimate_edited_nets $changed
+  puts "clock move: [expr {[llength $changed] / 2}] drivers"
+  return $changed
+}
+
+# sram clock pins on leaves of their own
+# The clock stage hangs each sram on the leaf net of the register nearest its
+# clock pin; that register's buffer can still stand tens of microns away, and
+# the wire to the sram then slows the edge at every register of the leaf (run
+# 13: 97 ps at the typical corner at u_core_reset_sync.sync, against 60). An
+# sram whose clock pin is farther than the reach from its leaf buffer gets a
+# copy of that buffer beside the pin, fed from the same branch net, so that
+# it keeps the registers' depth in the tree. Returns the nets that changed.
+proc sram_clock_leaves {reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set changed {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set box [$pin getBBox]
+    set pin_x [$box xMin]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$driver getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+      continue
+    }
+    while {[$block findInst sram_clock_leaf_$count] ne "NULL"} {
       incr count
     }
-    set name clock_split_$count
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name sram_clock_leaf_$count
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set width [[$driver getMaster] getWidth]
+    set left_edge [[$inst getBBox] xMin]
+    # beside the macro's pin edge; the placer legalises it into a row
+    $buffer setLocation [expr {$pin_x <= $left_edge + 1000 ? $pin_x - $width - 2000 : $pin_x + 2000}] $pin_y
     $buffer setPlacementStatus PLACED
-    set split [odb::dbNet_create $block ${name}_net]
-    $split setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $split
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $split
-    lappend changed $net $split
-    puts [format "clock split: %s, %d loads at up to %.1f ps, behind %s" [$net getName] [llength $loads] $worst $name]
+    set branch [[$driver findITerm A] getNet]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    $pin disconnect
+    $pin connect $leaf
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $leaf
+    lappend changed $net $branch $leaf
+    puts [format "sram clock: %s from %s (%.1f um away) to %s on %s" [$inst getName] [$driver getName] \
+      [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}] $name [$branch getName]]
+    incr count
   }
-  puts "clock split: [expr {[llength $changed] / 2}] nets"
+  estimate_edited_nets $changed
+  puts "sram clock: $count srams on leaves of their own"
   return $changed
 }

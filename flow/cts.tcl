@@ -68,6 +68,7 @@ detailed_placement
 source $flow_dir/built_timing.tcl
 estimate_parasitics -placement
 hold_ring_outputs
+hold_reset_ports
 timing_summary cts_tree
 
 # repair

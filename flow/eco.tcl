@@ -7,11 +7,18 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports [file dirname $::env(FLOW_OUTPUT)]
 
 # timing on the extracted parasitics of the routed database
+# Every net is first estimated from placement, then the extracted parasitics
+# replace the estimates of every routed net. Nets that the ECO creates or
+# edits are estimated again from placement (estimate_edited_nets, and the
+# resizer for its own edits); estimating a net alone crashed (signal 11 in
+# computeAverageCutResistance) at an sram pin until a whole estimate had run.
 set spef [file rootname $::env(FLOW_INPUT)].spef
+estimate_parasitics -placement
 foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
 hold_ring_outputs
+hold_reset_ports
 timing_summary eco_before
 
 # cells as routed
@@ -41,12 +48,24 @@ set mended [scan_mend $block $::env(FLOW_BUILD)/reports/scan_chains.txt \
   [file dirname $::env(FLOW_OUTPUT)]/scan_chains.txt]
 puts "eco: scan chains mended at [llength $mended] synchronizer stages"
 
-# clock nets split where their loads' slew exceeds 250 ps at a buffer or
-# 90 ps at a register (60 ps at the typical corner), then port registers
+# branch buffers moved to their loads where the loads' slew exceeds 250 ps
+# (sign-off allows 320), srams hung on leaf buffers of their own where
+# their leaf buffer stands over 15 um from the clock pin, then port registers
 # within 28 ps of their clock's mean arrival
 source $flow_dir/clock_balance.tcl
-set clock_touched [split_slow_clock_nets 250.0 90.0]
+set clock_touched [move_slow_clock_drivers 250.0 10.0]
+lappend clock_touched {*}[sram_clock_leaves 15.0]
 lappend clock_touched {*}[balance_port_registers core_clk 28.0 25.0]
+
+# The edits above leave nets on the estimator's list of changed nets, which
+# the resizer refuses (EST-0104): every net is estimated again, the extracted
+# parasitics put back, and the edited nets estimated once more.
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
+estimate_edited_nets [concat $scan_touched $clock_touched]
+timing_summary eco_clock
 
 repair_design
 repair_timing -setup -repair_tns 100 -verbose

@@ -12,6 +12,7 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 hold_ring_outputs
+hold_reset_ports
 timing_summary global_route_before_repair
 
 # repair on the routed estimate
