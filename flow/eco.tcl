@@ -32,9 +32,15 @@ foreach inst [$block getInsts] {
 # as it is.
 remove_fillers
 global_route -start_incremental
+# The cells locked here are released after the detailed placer, and only
+# they: run 14 released every locked cell before it, so that the placer moved
+# 522 buffers and inverters of the routed database, turned 2,292 tap cells
+# and moved 66 of them, whose neighbours' nets were then routed again.
+set locked_here {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked_here [$inst getName]
   }
 }
 
@@ -70,12 +76,21 @@ timing_summary eco_clock
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+# resized cells may move too, since a wider master can overlap its neighbour
+# (cells are found again by name, since the resizer may have removed some)
+foreach name $locked_here {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
+foreach name $locked_here {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
 
 # The wires of every net on a changed, moved or new cell are taken up and
