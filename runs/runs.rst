@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,14 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 9,838 at floorplan
      - 60,179 (68,645 with tree and hold buffers)
      - ``13_constraints_eco_routed.rst``
+   * - 14
+     - ``a812452``, the ECO stage on run 13's routed database: branch buffers moved, SRAM leaf buffers, reset ports held for shift mode
+     - ECO and its route (1,398 router markers left), GDS, views and a whole sign-off run (SIGNOFF OPEN: slack, clocks, electrical)
+     - -13.9 after the ECO, extracted (-37.7 in sign-off)
+     - -13.9
+     - -2.0 (fast, 3 endpoints)
+     - 0
+     - 9,231 after the whole-die pass, 1,398 at the end
+     - 9,838 at floorplan
+     - 60,179 (69,208 after the ECO)
+     - ``14_eco_on_run13.rst``
