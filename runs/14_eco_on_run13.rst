@@ -132,6 +132,11 @@ The core tree's insertion and skew at the slow corner are as before (run 13: 500
 
 The demonstrations of failure ran on this database too: ``make backend-reports-demo`` (each report fails under its impossible bound, and the shift-exception check prints ``pins named D: failed, 1 problem`` on its bad SDC) and ``make scan-shift-demo`` (``scan shift: 15 chains passed, 1 failed``). The hand-off views were written from it, one Liberty corner a session (``build/run13/views``: GDS, LEF, slow and fast Liberty, netlist, SPEF, the SDC of both modes).
 
+Congestion
+----------
+
+Run 13's global route had no overflow and used 14.67% of the resources. On run 14's database, ``make picture`` also draws OpenROAD's estimated routing congestion (RUDY, from pins and nets, not from the router) into ``runs/congestion.png`` and sums its 0.57 um bins (``runs/congestion.txt``): median 67.7%, 90th percentile 89.2%, worst 141.7%, 2.51% of the bins over 100%. The hottest area is the reference buffer's block in the south-west; the SRAMs read high because RUDY counts the wires over them too.
+
 Tried at the clock stage and left out
 -------------------------------------
 

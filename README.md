@@ -28,7 +28,7 @@ Figures are from run 07 (`runs/07_timing_rtl_routed.rst`), the frozen RTL and th
 | Clock insertion and skew, lane clocks | 350 ps, 80 ps | 167.5 ps, 47.8 ps at worst | run 14, extracted |
 | Port registers against their clock's mean | within 30 ps (the sign-off command's clocks check holds ASAP7 to 5% of the period, 47 ps) | core_clk: 2 of 276 port registers over 47 ps at the slow corner, worst +52.5 ps (u_reference.buffer[20].stored[0]); lanes and ring pass | run 14, whole `signoff run` |
 | Pointer-bus delay and spread | 900 ps, 200 ps | 181.9 ps, 36.7 ps at worst | run 14, extracted, `scripts/pointer_spread.tcl` |
-| Global-route overflow | 0 | 0 (14.67% of the resources used) | run 13 |
+| Global-route overflow | 0 | 0 (14.67% of the resources used); estimated congestion (RUDY) of the ECO's database: median 67.7%, 2.51% of bins over 100% (`runs/congestion.png`) | runs 13 and 14 |
 | Scan shift, 16 chains | pass | pass (`scan shift: 16 chains passed, 0 failed (151 s)`) | run 14, `scripts/scan_shift.py` |
 | Four-state reset check | no unknown control output | pass | `make four-state` |
 | Detailed routing, DRC, LVS, antennas | clean | route stage: 0 violations after 7 passes in 2 h 10 min (run 13); the ECO stage's router left 1,398 markers, 1,088 of them spacing of re-routed clock nets on M1 and M2 (run 14); sign-off routing, DRC (114 of 570 windows) and LVS pass; the kit has no antenna rules (N/A) | runs 13 and 14, whole `signoff run` |
@@ -75,7 +75,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 | `make signoff` | everything from a clean checkout to the views, then the whole `signoff run` (recorded in `runs/signoff.csv`), the clock, pointer-bus and SLVT reports, the scan shift simulation and the four-state check |
 | `make backend-reports`, `make scan-shift` | the project's own checks on the routed database: clock insertion and skew, pointer-bus delay and spread, SLVT share, the shift-mode exception's proof (`scripts/shift_exceptions.tcl`), and the scan shift simulation |
 | `make backend-reports-demo`, `make scan-shift-demo` | the same checks on a bad input, which must fail |
-| `make picture` | the routed layout picture |
+| `make picture` | the routed layout picture, and a picture of the estimated routing congestion (RUDY) with a summary of its bins |
 
 Each flow stage reruns only when its inputs change by content, and every stage is pinned to 8 threads. `build/` holds every result and is never committed. `FLOW_BUILD=build/NAME` runs the flow in another folder, and `signoff run signoff/wear_evm.toml -D build=build/NAME` judges it.
 
