@@ -55,7 +55,7 @@ Open, each listed in `signoff/pending`:
 
 The rtl check passes on run 14's database with seven registers that synthesis merges or recodes listed under `[[retimed]]` in `signoff/wear_evm.toml`. It then rests what they feed on 20,000 random cycles, in which 119 registers behind them (the spectral unit's d_ and w_ operands) never changed, so their equality with the RTL is not proved by that check; 145 of 39,783 compare points rest on the random cycles.
 
-Not signed off: only a whole `signoff run` that ends in SIGNOFF PASS signs the block off. Run 14's whole run ended SIGNOFF OPEN with slack, clocks and electrical open and no check failed. Run 14's figures come from run 13's routed database (commit `32cfd27`) through the ECO stage of commit `a812452`; the later commit `56b0e28` changes only the ECO stage's release of locked cells, and commits after it only the documents.
+Not signed off: only a whole `signoff run` that ends in SIGNOFF PASS signs the block off. Run 14's whole run ended SIGNOFF OPEN with slack, clocks and electrical open and no check failed. Run 14's figures come from run 13's routed database (commit `32cfd27`) through the ECO stage of commit `a812452`; the later commit `56b0e28` changes only the ECO stage's release of locked cells, and commits after it only the documents and the picture target (`flow/picture.tcl`, `scripts/heatmap_summary.py`).
 
 ## Tools
 
