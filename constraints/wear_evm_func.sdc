@@ -63,8 +63,12 @@ set_output_delay {*}$outside -min 0 [get_ports {res_valid res_rb* res_linear* re
 # (res_ready's input, the egress outputs'). They are timed at the core clock,
 # and a chain that starts or ends in another domain falls under the crossing
 # bounds below.
-set_input_delay {*}$outside -max 420 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# The flow sets the scan inputs' delays itself once the tree is built
+# (flow_scan_inputs), so that its hold repair sees them as shift mode does.
+if {![info exists ::flow_scan_inputs]} {
+  set_input_delay {*}$outside -max 420 [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+}
 set_output_delay {*}$outside -max 380 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -117,52 +117,70 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # chain ends beside the scan pins
 # Each chain starts with the flop of its first part that is nearest its
 # scan_in pin, and ends with the flop of its last part that is nearest its
-# scan_out pin. Both are port registers, so both are taken where the clock
-# balance can still move them: flops clocked from the tree or behind a gate
-# with a leaf tree of its own, not behind a gate that drives its flops
-# directly. The end is no synchronizer stage. Each move changes one neighbour
-# of the chain.
+# scan_out pin. Both are port registers, whose clock must arrive within the
+# specification's bound of the clock's mean, so they are taken in this order:
+#  1. flops behind no clock gate, whose leaves hang on the register taps that
+#     the tree tunes to one arrival;
+#  2. flops behind a gate with a leaf tree of its own, which the clock balance
+#     can still move. Run 17e ended three chains on such flops (u_basis and
+#     the spectral multiplier), whose deeper leaf trees arrived 58 to 71 ps
+#     after the mean at the slow corner, and the balance found no earlier leaf;
+#  3. any flop of the domain.
+# A level that the chain's own flops cannot serve is looked for first among
+# the inner flops of the other chains (the reference buffer's 2,376 flops lie
+# wholly behind gates that drive them directly and span about three chains);
+# chain lengths then differ by a flop or two.
+# A chain that ends in a lane domain ends on a word of the lane buffer: its
+# flop drives the scan output, which the functional mode times at the core
+# clock, and the buffer words are the only lane flops that the crossing list
+# lets reach it. Run 17r ended chain 2 on lane 0's Gray write pointer, whose
+# crossing then reached scan_out[2] as well.
+# No end is a synchronizer stage. Each move changes one neighbour of the chain.
 proc pin_point {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc ungated {inst} {
+# 0 behind no gate, 1 behind a gate with a leaf tree, 2 behind a gate that
+# drives its flops directly
+proc gate_level {inst} {
   global gate_direct_limit
   set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set loads 0
-      foreach load [$net getITerms] {
-        incr loads [$load isInputSignal]
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
-      return [expr {$loads > $gate_direct_limit}]
     }
-  }
-  return 1
-}
-# A flop that feeds a synchronizer (a Gray pointer bit, say) is no chain
-# end: its crossing would then also reach the scan output (run 17r ended chain
-# 2 on lane 0's write pointer, and the crossings check failed).
-proc feeds_synchronizer {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match *meta* [[$iterm getInst] getName]]} {
-      return 1
+    if {$driver eq {}} {
+      return 0
     }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return 0
+  set loads 0
+  foreach load [[[$inst findITerm CLK] getNet] getITerms] {
+    incr loads [$load isInputSignal]
+  }
+  return [expr {$loads > $gate_direct_limit ? 1 : 2}]
 }
-proc nearest_member {members domain_of domain point {gated_too 0}} {
+proc may_end_chain {inst domain position} {
+  if {$position ne "end" || $domain eq "core_clk"} {
+    return 1
+  }
+  return [string match {*u_ingress.buffer\[*\].payload*} [string map {\\ {}} [$inst getName]]]
+}
+proc nearest_member {members domain_of domain point position level} {
   lassign $point px py
   set best -1
   set best_distance 0
   for {set index 0} {$index < [llength $members]} {incr index} {
     set inst [lindex $members $index]
-    if {[dict get $domain_of $inst] ne $domain || [string match *meta* [$inst getName]] || (!$gated_too && ![ungated $inst])
-        || [feeds_synchronizer $inst]} {
+    if {[dict get $domain_of $inst] ne $domain || [string match *meta* [$inst getName]]
+        || [gate_level $inst] > $level || ![may_end_chain $inst $domain $position]} {
       continue
     }
     lassign [centre $inst] x y
@@ -182,30 +200,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set domain [dict get $domain_of [lindex $members $member]]
     set point [pin_point [$block findBTerm "$pin_name\[$chain\]"]]
     set candidates [lmap inst $members {expr {[dict exists $reserved $inst] ? [continue] : $inst}}]
-    set index [nearest_member $candidates $domain_of $domain $point]
-    if {$index >= 0} {
-      set inst [lindex $candidates $index]
-    } else {
-      # A chain that lies wholly behind gates that drive their flops directly
-      # (the reference buffer's 2,376 flops span about three chains) takes the
-      # nearest flop of its domain that the balance can move from the inside
-      # of another chain; chain lengths then differ by a flop or two.
-      set borrowed {}
-      for {set other 0} {$other < $chain_count} {incr other} {
+    set borrowed {}
+    for {set other 0} {$other < $chain_count} {incr other} {
+      if {$other != $chain} {
         foreach inst [lrange [lindex $chains $other] 1 end-1] {
           if {![dict exists $reserved $inst]} {
             lappend borrowed $inst
           }
         }
       }
-      set index [nearest_member $borrowed $domain_of $domain $point]
+    }
+    set inst {}
+    foreach level {0 1 2} {
+      set index [nearest_member $candidates $domain_of $domain $point $position $level]
+      if {$index >= 0} {
+        set inst [lindex $candidates $index]
+        break
+      }
+      set index [nearest_member $borrowed $domain_of $domain $point $position $level]
       if {$index >= 0} {
         set inst [lindex $borrowed $index]
-        puts "chain $chain: its $position is [$inst getName], taken from another chain"
-      } else {
-        puts "chain $chain: no flop of $domain that the clock balance can move, so its $position is behind a gate"
-        set inst [lindex $candidates [nearest_member $candidates $domain_of $domain $point 1]]
+        break
       }
+    }
+    if {$inst eq {}} {
+      error "chain $chain: no flop of $domain may be its $position"
+    }
+    if {[lsearch -exact $candidates $inst] < 0} {
+      puts "chain $chain: its $position is [$inst getName] (gate level $level), taken from another chain"
+    } else {
+      puts "chain $chain: its $position is [$inst getName] (gate level $level)"
     }
     dict set reserved $inst 1
     dict set ends $chain $position $inst
