@@ -1660,8 +1660,44 @@ module wear_evm_tb;
       check_status(RELEASE_DROPPED, REF_DISTANCE, "drop after the full buffer");
     endtask
 
+    // A lane reset ends the arming, before or after the release point depending on the offset. With
+    // the phase unknown, REF_WINDOW and RELEASE_REFUSED are set together or not at all.
+    static task lane_reset_at_release_point(input int offset, output bit refused);
+      logic [15:0] count_before;
+      logic [15:0] count_after;
+      logic [15:0] status;
+      string label;
+      label = $sformatf("lane reset %0d core cycles from the release point, phase unknown", offset);
+      wait_aligned();
+      settle_after_drop();
+      ring_read(ADDRESS_REFUSED_COUNT, count_before);
+      plan_release(MIDDLE, 24, 0);
+      if (!plan_phase_unknown)
+        fail({label, ": bench saw a frame since the core reset"});
+
+      // the core sees the pin two edges after it falls
+      core_wait_until(egress_release_cycle - 2 + offset);
+      pulse_lane_reset(0, LANE_RESET_CYCLES * lane_period);
+      core_wait(20);
+      ring_read(ADDRESS_REFUSED_COUNT, count_after);
+      ring_read(ADDRESS_STATUS, status);
+      refused = (status & RELEASE_REFUSED) != 0;
+      note($sformatf("%s: STATUS %h, REFUSED_COUNT %0d to %0d", label, status, count_before, count_after));
+      if (((status & REF_WINDOW) != 0) != refused)
+        fail($sformatf("%s: STATUS %h sets only one of REF_WINDOW and RELEASE_REFUSED", label, status));
+      if (count_after != count_before + 16'(refused))
+        fail($sformatf("%s: REFUSED_COUNT went from %0d to %0d with STATUS %h", label, count_before, count_after, status));
+      if ((status & ~(RELEASE_REFUSED | REF_WINDOW | LOCK_LOST)) != 0)
+        fail($sformatf("%s: STATUS %h has unexpected bits", label, status));
+      if (status != 0)
+        ring_write(ADDRESS_STATUS, status);
+      hold_quiet($realtime + 24 * lane_period);
+    endtask
+
     // reference phase across resets
     static task run_phase();
+      int refused_trials;
+      bit refused;
       start_run(1);
       ref_offset = 40;
       control_value = ENABLE;
@@ -1704,6 +1740,15 @@ module wear_evm_tb;
       drop_by_enable();
       check_status(16'h0000, RELEASE_DROPPED, "drop after the refused release");
       settle_after_drop();
+
+      // lane reset swept over the release point, phase still unknown
+      refused_trials = 0;
+      for (int offset = -3; offset <= 3; offset++) begin
+        lane_reset_at_release_point(offset, refused);
+        refused_trials += refused;
+      end
+      if (refused_trials == 0 || refused_trials == 7)
+        fail($sformatf("lane reset sweep refused %0d of 7 release points, so it missed the release point", refused_trials));
 
       // frames again, so the next release pairs
       ref_frames_held = 0;
