@@ -79,28 +79,75 @@ foreach scene {slow fast} {
 estimate_edited_nets [concat $scan_touched $clock_touched]
 timing_summary eco_clock
 
+# Scan flops may take a stronger drive here: the rb unit's step index flops
+# (SDFHx1) start run 20's worst paths with 86 ps from clock to QN into the
+# step table's decoders.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+
 repair_design
 # Rebuffering builds a changed net from its global route, which on run 17's
 # routed database reached one of three pins (RSZ-0074 with the incremental
 # route open, signal 11 without it), so the ECO's setup repair sizes, swaps
-# and clones only.
-repair_timing -setup -repair_tns 100 -skip_buffering -verbose
+# and clones only. It keeps 15 ps in hand, because the nets that it changes
+# are timed on placement estimates and came out 11 to 13 ps slower once
+# routed (run 20 and two trials on its routed database: +0.1 to -11.0, +5.2
+# to -7.9, +6.0 to -5.5 ps).
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin 5 -verbose
-# resized cells may move too, since a wider master can overlap its neighbour
-# (cells are found again by name, since the resizer may have removed some)
-foreach name $locked_here {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+
+# Cells that the resizer changed or added may move, since a wider master can
+# overlap its neighbour; the rest stay locked. Cells are found again by name,
+# since the resizer may have removed some.
+proc legalize_changed {} {
+  global block locked_here placed
+  foreach name $locked_here {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach name $locked_here {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
-detailed_placement
-foreach name $locked_here {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
+legalize_changed
+
+# The legalizer moved cloned and resized cells by up to 14.3 um (run 20), so
+# the nets of every changed cell are estimated again where it now stands, and
+# setup is repaired once more by sizing alone.
+proc changed_nets {} {
+  global block placed
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]
+        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
+  return [dict values $nets]
 }
+estimate_edited_nets [changed_nets]
+timing_summary eco_legalized
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+legalize_changed
+estimate_edited_nets [changed_nets]
+timing_summary eco_placed
 check_placement -verbose
 
 # The wires of every net on a changed, moved or new cell are taken up and
