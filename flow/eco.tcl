@@ -3,6 +3,11 @@ source $flow_dir/stage_report.tcl
 source $flow_dir/fill.tcl
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
+# The last round (flow/eco_last.tcl) sets its own name and a smaller margin.
+if {![info exists eco_name]} {
+  set eco_name eco
+  set eco_setup_margin 15
+}
 file mkdir $reports [file dirname $::env(FLOW_OUTPUT)]
 
 # timing on the extracted parasitics of the routed database
@@ -25,7 +30,7 @@ foreach scene {slow fast} {
 source $flow_dir/built_timing.tcl
 hold_ring_outputs
 hold_reset_ports
-timing_summary eco_before
+timing_summary ${eco_name}_before
 
 # cells as routed
 set placed [dict create]
@@ -56,7 +61,11 @@ foreach inst [$block getInsts] {
 # swapped with the nearest earlier flop of its part that is no first stage,
 # and the chains' report follows the swap: polarities stay with positions.
 source $flow_dir/scan_mend.tcl
-set mended [scan_mend $block $::env(FLOW_BUILD)/reports/scan_chains.txt \
+set chain_report [file dirname $::env(FLOW_INPUT)]/scan_chains.txt
+if {![file exists $chain_report]} {
+  set chain_report $::env(FLOW_BUILD)/reports/scan_chains.txt
+}
+set mended [scan_mend $block $chain_report \
   [file dirname $::env(FLOW_OUTPUT)]/scan_chains.txt]
 puts "eco: scan chains mended at [llength $mended] synchronizer stages"
 
@@ -77,7 +86,7 @@ foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
 estimate_edited_nets [concat $scan_touched $clock_touched]
-timing_summary eco_clock
+timing_summary ${eco_name}_clock
 
 # Scan flops may take a stronger drive here: the rb unit's step index flops
 # (SDFHx1) start run 20's worst paths with 86 ps from clock to QN into the
@@ -92,7 +101,7 @@ repair_design
 # are timed on placement estimates and came out 11 to 13 ps slower once
 # routed (run 20 and two trials on its routed database: +0.1 to -11.0, +5.2
 # to -7.9, +6.0 to -5.5 ps).
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Cells that the resizer changed or added may move, since a wider master can
@@ -143,11 +152,11 @@ proc changed_nets {} {
   return [dict values $nets]
 }
 estimate_edited_nets [changed_nets]
-timing_summary eco_legalized
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+timing_summary ${eco_name}_legalized
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 legalize_changed
 estimate_edited_nets [changed_nets]
-timing_summary eco_placed
+timing_summary ${eco_name}_placed
 check_placement -verbose
 
 # The wires of every net on a changed, moved or new cell are taken up and
@@ -206,15 +215,15 @@ puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells in re
 # Should pin access still fail at a pin, the nets of that pin's cell and of
 # its neighbours within 2 um in its row are taken up and the route is run
 # again.
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
 for {set attempt 1} {1} {incr attempt} {
-  utl::teeFileBegin $reports/eco_route_attempt.log
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  utl::teeFileBegin $reports/${eco_name}_route_attempt.log
+  set failed [catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -verbose 1} message]
   utl::teeFileEnd
   if {!$failed} {
     break
   }
-  set handle [open $reports/eco_route_attempt.log]
+  set handle [open $reports/${eco_name}_route_attempt.log]
   set output [read $handle]
   close $handle
   if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
@@ -239,7 +248,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: pin access failed at $pin_name, [dict size $again] nets taken up, route attempt [expr {$attempt + 1}]"
 }
-set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]
+set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/${eco_name}_drc.rpt]]
 puts "eco detailed route violations: $violations"
 
 # fill and supplies
@@ -255,4 +264,4 @@ write_spef [file rootname $::env(FLOW_OUTPUT)].spef
 foreach scene {slow fast} {
   read_spef -corner $scene [file rootname $::env(FLOW_OUTPUT)].spef
 }
-timing_summary eco
+timing_summary $eco_name

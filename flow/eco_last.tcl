@@ -1,0 +1,8 @@
+# last ECO round on the routed database of the first
+# The first round repairs with 15 ps in hand and still lost 18 ps to the
+# routes of its 145 changed nets (run 20b: +15.0 estimated, -3.0 routed).
+# This round starts from those routes and extracted parasitics, so it
+# changes a few cells at most, and 5 ps is enough in hand.
+set eco_name eco_last
+set eco_setup_margin 5
+source [file dirname [info script]]/eco.tcl
