@@ -83,6 +83,13 @@ signoff: views
 
 include flow/Makefile.inc
 
+# release latency lines of the last whole sign-off run, committed as runs/latency.txt
+.PHONY: latency-record
+latency-record:
+	python3 scripts/latency_record.py --signoff build/signoff/wear_evm \
+		--label "the whole signoff run of $(FLOW_BUILD) at commit $$(git rev-parse --short HEAD)" > build/latency.txt
+	mv build/latency.txt runs/latency.txt
+
 # four-state reset check in Icarus; the kit's SRAM models are copied into
 # build/ without their specify blocks, which Icarus cannot parse
 FOUR_STATE_DIR := build/four_state

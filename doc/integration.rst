@@ -3,7 +3,9 @@ Wear-EVM integration
 
 Wear-EVM is delivered to the front-end SoC as one hard block, ``wear_evm``, of 292.14 x 189.81 um on ASAP7 with eight SRAMs inside it. The SoC places two of them. Each block has its own four lanes, its own strobe and reference input, its own egress and result ports, and a node on the register ring. What the ports carry is given in the Wear-EVM interface document, and the structure behind them in the Wear-EVM specification. This document gives what the SoC needs beyond that to clock, reset, time, supply and place the block, and how its views were made and checked.
 
-Figures come from run 14 (run 13's routed database through the ECO stage, judged by a whole ``signoff run``) unless a row says otherwise. The timing views and the model comparison below were written from run 14's database with ``make views`` and ``make views-check``. Run 14 is not signed off, and its core clock tree misses the specification's targets. Run 17r, the routed database of the designed core trunk, changes the core tree's figures given below, and its views have not been written yet. Figures that only the release run can give are marked |TBD release run|.
+Figures come from run 20c, the release run of release 1.0, unless the text says otherwise. Run 20c is ``make signoff`` at commit ``b25d39f`` in a clone that began empty at commit ``307a25f`` (run 20a). Its stages up to detailed routing found their inputs unchanged since run 20a and were kept, and the two ECO rounds, the GDS, the views, the whole ``signoff run`` and the project's own checks ran again on the result. ``make views-check`` was run on those views separately.
+
+The sign-off verdict of run 20c is SIGNOFF PASS, with 28 checks passed. The block is nevertheless not signed off, because the core clock tree misses the specification's skew limit, which the project's own clock report checks (see Port timing). Setup at the slow corner passes by 2.4 ps and hold by 3.0 ps at the fast corner, in both modes.
 
 Clocks
 ------
@@ -68,31 +70,27 @@ Port timing
 
 The port budgets of the interface document (interface, Ports) count from the mean clock arrival at the block's port registers. An input with a budget B must therefore be stable at the pin B after that mean arrival. An output with a budget B leaves the SoC B of the period for the path from the pin to the register that takes it, with that register clocked at the same mean arrival. Minimum budgets are 0 ps, and 0.3 ns for the lane data. Referred to the clock edge at the block's clock pin, with L the mean arrival and T the period, an input must arrive by L + B and stay until L plus its minimum budget, and an output is valid from L + T - B until L in the next cycle.
 
-.. list-table:: Mean clock arrival at the registers (run 14, sign-off clocks check)
+.. list-table:: Mean clock arrival at the registers (run 20c, sign-off clocks check)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
      - Port registers, largest distance from the mean
-     - Release run
    * - ``core_clk``
-     - 389.6 ps
-     - 269.8 ps
-     - 52.5 ps slow, 39.9 ps fast (``u_reference.buffer[20].stored[0]``), 2 of 276 over 47 ps at the slow corner
-     - |TBD release run|
+     - 261.5 ps
+     - 190.1 ps
+     - 18.4 ps slow (``u_reference.written_snapshot[5]``), 19.8 ps fast (``u_egress.egr_ref[11]``), none of 260 over 47 ps
    * - ``lane_rclk0`` to ``lane_rclk3``
-     - 137.2 to 148.2 ps
-     - 90.2 to 96.7 ps
-     - 18.3 ps
-     - |TBD release run|
+     - 121.2 to 131.8 ps
+     - 78.0 to 84.4 ps
+     - 15.9 ps
    * - ``ring_clk``
-     - 80.0 ps
-     - 52.6 ps
-     - 3.1 ps
-     - |TBD release run|
+     - 81.1 ps
+     - 51.5 ps
+     - 3.5 ps
 
-.. list-table:: Core ports referred to the clock edge at ``core_clk`` (run 14's mean arrival)
+.. list-table:: Core ports referred to the clock edge at ``core_clk`` (run 20c's mean arrival)
    :header-rows: 1
 
    * - Ports
@@ -101,26 +99,28 @@ The port budgets of the interface document (interface, Ports) count from the mea
      - Latest at the pin, fast
    * - ``ref_valid``, ``ref_data``, ``ref_frame``, ``ref_symbol`` (in)
      - 470 ps
-     - 859.6 ps
-     - 739.8 ps
+     - 731.5 ps
+     - 660.1 ps
    * - ``mf_strobe`` (in)
      - 500 ps
-     - 889.6 ps
-     - 769.8 ps
+     - 761.5 ps
+     - 690.1 ps
    * - ``res_ready`` (in)
      - 420 ps
-     - 809.6 ps
-     - 689.8 ps
+     - 681.5 ps
+     - 610.1 ps
    * - ``egr_valid``, ``egr_fb``, ``egr_ref`` (out)
      - 380 ps
-     - 950.8 ps
-     - 831.0 ps
+     - 822.7 ps
+     - 751.3 ps
    * - ``res_valid``, ``res_rb``, ``res_linear``, ``res_nonlinear``, ``res_last`` (out)
      - 420 ps
-     - 910.8 ps
-     - 791.0 ps
+     - 782.7 ps
+     - 711.3 ps
 
-The SoC's clock tree must allow for the block's own tree. Its registers that exchange data with the block should see the clock L after the block's clock pin, so the block's clock pins are balanced as sinks with that insertion delay. On run 14 the core tree reaches its latest sink 501.8 ps after the pin at the slow corner and 357.6 ps at the fast corner, with 183.9 ps and 139.8 ps of skew, against the specification's 350 ps and 80 ps (``scripts/clock_report.tcl``, extracted parasitics). The lane trees reach their latest sinks within 167.5 ps with at most 47.8 ps of skew. The Liberty model written from run 14's database carries the core tree as clock tree path arcs on ``core_clk``: 297.2 ps to 438.7 ps for a rising edge at the slow corner and 215.7 ps to 326.3 ps at the fast corner, without derates. The designed trunk of run 17r (routed, not through the ECO stage) reaches its latest core sink 361.8 ps after the pin at the slow corner and 275.9 ps at the fast corner, with 188.8 ps and 156.1 ps of skew; its lane trees reach theirs within 150.4 ps with at most 44.4 ps of skew. Its Liberty model has not been written, so the arcs of the release run are |TBD release run|.
+The SoC's clock tree must allow for the block's own tree. Its registers that exchange data with the block should see the clock L after the block's clock pin, so the block's clock pins are balanced as sinks with that insertion delay. The Liberty model written from run 20c's database carries the core tree as clock tree path arcs on ``core_clk``: 172.7 ps to 321.6 ps for a rising edge at the slow corner and 121.7 ps to 246.3 ps at the fast corner, without derates.
+
+The clock report (``scripts/clock_report.tcl``, extracted parasitics) gives the core tree's latest sink 348.7 ps after the pin at the slow corner and 263.6 ps at the fast corner, with 176.1 ps and 144.1 ps of skew, against the specification's 350 ps and 80 ps: insertion meets its limit and skew does not. The lane trees reach their latest sinks within 149.9 ps with at most 43.6 ps of skew.
 
 Timed with the Liberty model, the block needs no conversion of budgets, because the model's arcs are referred to its clock pins. The model is, however, optimistic in two ways that the SoC must cover (see Model against the routed block).
 
@@ -139,23 +139,23 @@ Supplies and power
 
 The block has one supply, VDD (0.7 V at the typical corner, 0.63 V at the slow corner), and its ground VSS. Both are pins on M7, the block's top supply layer, as full-height straps from y = 4.581 um to 185.229 um, 0.544 um wide and on a 10.8 um pitch. VDD has 26 straps and VSS 27, and each VDD strap stands 0.96 um east of a VSS strap. The SoC connects them from M8. Inside, the grid has M1 and M2 rails and M5 and M6 straps, and each SRAM joins it through M5 straps over its M4 supply pins (specification, Floorplan).
 
-.. list-table:: Power and static IR drop (run 14, typical corner, workload test)
+.. list-table:: Power and static IR drop (run 20c, typical corner, workload test)
    :header-rows: 1
 
    * - Figure
      - Value
    * - workload power, one block
-     - 65.4 mW (estimate)
+     - 64.0 mW (estimate)
    * - of which the sign-off report puts in the SRAMs
      - 48.9 mW (estimate)
    * - SRAM powers given to the drop analysis
-     - 4 mW each ``fakeram7_2048x39``, 3 mW ``fakeram_256x128`` and ``fakeram7_64x256``, 1.5 mW each ``fakeram7_128x64``, 25 mW in all (estimate)
+     - 7.0 mW each ``fakeram7_2048x39``, 6.0 mW ``fakeram_256x128`` and ``fakeram7_64x256``, 4.5 mW each ``fakeram7_128x64``, 48.9 mW in all (estimate)
    * - static drop on VDD
-     - 1.44% (10.1 mV) against 3% (estimate)
+     - 0.99% (6.9 mV) against 3% (estimate)
    * - static drop on VSS
-     - 1.66% (11.6 mV) against 3% (estimate)
+     - 0.93% (6.5 mV) against 3% (estimate)
 
-Every figure of this table is an estimate, because the SRAM models are abstract and typical only and their powers are the specification's (specification, Timing budget). The SRAM share that the report gives is about twice the specification's 25 mW, and the split was not traced. The drop was computed with ideal supplies at the M7 pins, so the SoC's own grid adds to it. Two blocks draw about 131 mW, which is an estimate as well.
+Every figure of this table is an estimate, because the SRAM models are abstract and typical only. The drop analysis takes each instance's power from the power report, in which each SRAM carries about 3 mW more than the specification's figure for static drop (specification, Timing budget), so the eight SRAMs draw 48.9 mW against the specification's 25 mW. Where the extra 3 mW comes from was not traced. The drop was computed with ideal supplies at the M7 pins, so the SoC's own grid adds to it. Two blocks draw about 128 mW, which is an estimate as well.
 
 Placement
 ---------
@@ -165,7 +165,7 @@ The abstract obstructs M1 to M7 over the whole block, so the SoC routes across i
 Views
 -----
 
-``make views`` writes every view into ``build/flow/views/`` from the routed and filled database (``final/final.odb``). The Liberty and the SPEF are written one corner a session, because with both corners loaded the fast model took the slow clock-to-output.
+``make views`` writes every view into ``build/flow/views/`` from the routed and filled database (``final/final.odb``). The Liberty and the SPEF are written one corner a session, because with both corners loaded the fast model took the slow clock-to-output. Run 20c's views were written from the database and GDS that its sign-off run judged.
 
 .. list-table::
    :header-rows: 1
@@ -188,12 +188,12 @@ Views
      - read by OpenSTA with the block in a top of its own, six clocks created, ``report_checks`` at both corners. Every port but ``scan_en`` lies on a timed path, and the pins agree with the pin table. Compared with the routed block below
    * - Netlist
      - ``wear_evm.v``
-     - ``write_verilog`` without fill, tap and decap cells, 69,216 instances
+     - ``write_verilog`` without fill, tap and decap cells, 67,577 instances
      - linked by OpenROAD against the LEFs with 4, 1, 1 and 2 instances of the four SRAM masters
    * - SPEF
      - ``wear_evm_slow.spef``, ``wear_evm_fast.spef``
      - ``extract_parasitics`` with the kit's rules, in each corner's session
-     - read by the comparison below. The kit's rules have one corner, so both files hold the same parasitics, and these equal those of run 14's sign-off extraction
+     - read by the comparison below. The kit's rules have one corner, so both files hold the same parasitics, and these equal those of run 20c's sign-off extraction
    * - SDC
      - ``wear_evm_func.sdc``, ``wear_evm_shift.sdc``
      - the block's own constraints, copied
@@ -207,15 +207,15 @@ The pin table lists each signal pin with its direction, edge, layer and position
 
 The Liberty model gives each input scalar setup and hold arcs to its clock, each output a clock-to-output table over its load, and each clock pin its tree's earliest and latest arrival. It lists VDD and VSS as plain inputs without power-pin attributes, and it holds no power. ``scan_en`` has no arc, since the functional mode holds it low. The SDC files are for timing the block's flat netlist with its SPEF. They name the block's internal pins and source the installed sign-off command's ``sdc.tcl`` for the mean clock arrival, so they cannot be read at the SoC's level.
 
-``make views-check`` runs every check, prints its result line, and fails at the end if any check failed. ``make views-check-demo`` shows each check failing on a bad input: a LEF without the pin ``egr_valid``, a Liberty without the pin ``res_ready``, a GDS without the cell ``fakeram7_128x64``, and the fast model compared as the slow one. It also shows the GDS check passing on a copy whose SRAM cells are drawn from their LEF abstracts.
+``make views-check`` runs every check, prints its result line, and fails at the end if any check failed. On run 20c the LEF and netlist check and the Liberty check at both corners passed. The GDS check failed on the four empty SRAM cells, and the model comparison failed at both corners (see Model against the routed block). ``make views-check-demo`` shows each check failing on a bad input: a LEF without the pin ``egr_valid``, a Liberty without the pin ``res_ready``, a GDS without the cell ``fakeram7_128x64``, and the fast model compared as the slow one. It also shows the GDS check passing on a copy whose SRAM cells are drawn from their LEF abstracts. It was not run on run 20c's views.
 
 SRAM layouts
-   The kit ships LEF and Liberty for its SRAMs but no layout, so ``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeram7_64x256`` and ``fakeram7_128x64`` are empty cells in the GDS, placed where the netlist has them. The SoC must merge the SRAM layouts by these cell names before its own DRC and LVS. Run 14's sign-off DRC and LVS passed with the SRAMs taken as black boxes at their LEF pins, the DRC on 114 of the die's 570 windows.
+   The kit ships LEF and Liberty for its SRAMs but no layout, so ``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeram7_64x256`` and ``fakeram7_128x64`` are empty cells in the GDS, placed where the netlist has them. The SoC must merge the SRAM layouts by these cell names before its own DRC and LVS. Run 20c's sign-off DRC and LVS passed with the SRAMs taken as black boxes at their LEF pins, the DRC on 114 of the die's 570 windows.
 
 Model against the routed block
 ------------------------------
 
-Setup, hold and clock-to-output of eight ports were measured in OpenSTA on the Liberty model in its top, and on the routed block with its SPEF, under the same constraints: the clocks at their pins, a delay of 0 at each port, 10 fF on each output, no driver and no uncertainty. Setup and hold are referred to the clock edge at the block's clock pin. Each was measured as the model was written, without derates, and again with the functional mode's derates (5% early and late, 10% on the SRAMs). The table was written by ``make views-check`` on run 14's database. Figures are in ps, and a difference is the model's figure less the routed block's.
+Setup, hold and clock-to-output of eight ports were measured in OpenSTA on the Liberty model in its top, and on the routed block with its SPEF, under the same constraints: the clocks at their pins, a delay of 0 at each port, 10 fF on each output, no driver and no uncertainty. Setup and hold are referred to the clock edge at the block's clock pin. Each was measured as the model was written, without derates, and again with the functional mode's derates (5% early and late, 10% on the SRAMs). The tables were written by ``make views-check`` on run 20c's database. Figures are in ps, and a difference is the model's figure less the routed block's. A difference of more than 5 ps fails the comparison, and 16 of the 32 figures fail at the slow corner and 14 at the fast corner.
 
 .. list-table:: Slow corner
    :header-rows: 1
@@ -230,132 +230,132 @@ Setup, hold and clock-to-output of eight ports were measured in OpenSTA on the L
      - Difference
    * - ``ref_data[0]``
      - setup
-     - -37.5
-     - -37.5
+     - -87.4
+     - -87.4
      - 0.0
-     - -37.5
-     - -5.2
-     - -32.3
+     - -87.4
+     - -68.8
+     - -18.6
    * - ``ref_data[0]``
      - hold
-     - 107.9
-     - 107.9
+     - 127.9
+     - 127.9
      - 0.0
-     - 107.9
-     - 138.5
+     - 127.9
+     - 145.9
+     - -18.0
+   * - ``mf_strobe``
+     - setup
+     - -73.4
+     - -73.4
+     - 0.0
+     - -73.4
+     - -55.1
+     - -18.3
+   * - ``mf_strobe``
+     - hold
+     - 120.1
+     - 120.1
+     - 0.0
+     - 120.1
+     - 139.0
+     - -18.9
+   * - ``res_ready``
+     - setup
+     - 143.9
+     - 143.9
+     - 0.0
+     - 143.9
+     - 174.5
      - -30.6
-   * - ``mf_strobe``
-     - setup
-     - -195.8
-     - -195.8
-     - 0.0
-     - -195.8
-     - -172.2
-     - -23.5
-   * - ``mf_strobe``
-     - hold
-     - 235.4
-     - 235.4
-     - 0.0
-     - 235.4
-     - 259.9
-     - -24.5
-   * - ``res_ready``
-     - setup
-     - 49.0
-     - 49.0
-     - 0.0
-     - 49.0
-     - 82.7
-     - -33.6
    * - ``res_ready``
      - hold
-     - 202.2
-     - 202.2
+     - 157.0
+     - 157.0
      - 0.0
-     - 202.2
-     - 226.1
-     - -23.9
+     - 157.0
+     - 174.7
+     - -17.7
    * - ``lane_data0[0]``
      - setup
-     - -69.1
-     - -69.1
+     - -54.4
+     - -54.4
      - 0.0
-     - -69.1
-     - -62.3
-     - -6.8
+     - -54.4
+     - -48.3
+     - -6.1
    * - ``lane_data0[0]``
      - hold
-     - 98.0
-     - 98.0
+     - 84.1
+     - 84.1
      - 0.0
-     - 98.0
-     - 105.3
-     - -7.3
+     - 84.1
+     - 90.7
+     - -6.6
    * - ``egr_valid``
      - clock to output, late
-     - 603.1
-     - 604.0
-     - -1.0
-     - 633.2
-     - 634.2
-     - -1.0
+     - 512.0
+     - 513.1
+     - -1.1
+     - 537.6
+     - 538.7
+     - -1.1
    * - ``egr_valid``
      - clock to output, early
-     - 600.2
-     - 581.4
-     - +18.8
-     - 570.2
-     - 552.4
-     - +17.8
-   * - ``egr_fb[0]``
-     - clock to output, late
-     - 547.8
-     - 551.0
-     - -3.2
-     - 575.2
-     - 578.6
-     - -3.4
-   * - ``egr_fb[0]``
-     - clock to output, early
-     - 541.1
-     - 523.1
-     - +18.1
-     - 514.1
-     - 496.9
-     - +17.2
-   * - ``res_valid``
-     - clock to output, late
-     - 544.0
-     - 547.3
-     - -3.3
-     - 571.2
-     - 574.6
-     - -3.4
-   * - ``res_valid``
-     - clock to output, early
-     - 537.9
-     - 518.7
+     - 510.3
+     - 491.1
      - +19.2
-     - 511.0
-     - 492.7
-     - +18.3
+     - 484.8
+     - 466.6
+     - +18.2
+   * - ``egr_fb[0]``
+     - clock to output, late
+     - 417.4
+     - 420.3
+     - -2.9
+     - 438.3
+     - 441.3
+     - -3.0
+   * - ``egr_fb[0]``
+     - clock to output, early
+     - 417.3
+     - 397.4
+     - +19.8
+     - 396.4
+     - 377.6
+     - +18.9
+   * - ``res_valid``
+     - clock to output, late
+     - 440.8
+     - 443.7
+     - -2.9
+     - 462.8
+     - 465.8
+     - -3.0
+   * - ``res_valid``
+     - clock to output, early
+     - 440.3
+     - 423.5
+     - +16.8
+     - 418.2
+     - 402.3
+     - +16.0
    * - ``ring_out_valid``
      - clock to output, late
-     - 1035.2
-     - 1035.9
+     - 690.4
+     - 691.1
      - -0.7
-     - 1086.9
-     - 1087.7
+     - 725.0
+     - 725.7
      - -0.7
    * - ``ring_out_valid``
      - clock to output, early
-     - 1024.6
-     - 987.6
-     - +37.0
-     - 973.4
-     - 938.2
-     - +35.2
+     - 686.7
+     - 659.8
+     - +26.9
+     - 652.3
+     - 626.8
+     - +25.6
 
 .. list-table:: Fast corner
    :header-rows: 1
@@ -370,144 +370,144 @@ Setup, hold and clock-to-output of eight ports were measured in OpenSTA on the L
      - Difference
    * - ``ref_data[0]``
      - setup
-     - -111.6
-     - -111.6
+     - -102.4
+     - -102.4
      - 0.0
-     - -111.6
-     - -91.9
-     - -19.6
+     - -102.4
+     - -90.7
+     - -11.7
    * - ``ref_data[0]``
      - hold
-     - 140.3
-     - 140.3
+     - 126.3
+     - 126.3
      - 0.0
-     - 140.3
-     - 160.3
-     - -20.0
+     - 126.3
+     - 138.4
+     - -12.1
    * - ``mf_strobe``
      - setup
-     - -158.8
-     - -158.8
+     - -77.4
+     - -77.4
      - 0.0
-     - -158.8
-     - -142.0
-     - -16.8
+     - -77.4
+     - -65.0
+     - -12.4
    * - ``mf_strobe``
      - hold
-     - 185.9
-     - 185.9
+     - 101.4
+     - 101.4
      - 0.0
-     - 185.9
-     - 203.2
-     - -17.3
+     - 101.4
+     - 114.3
+     - -12.9
    * - ``res_ready``
      - setup
-     - -6.8
-     - -6.8
-     - 0.0
-     - -6.8
-     - 15.8
-     - -22.6
+     - 57.0
+     - 57.0
+     - -0.0
+     - 57.0
+     - 76.3
+     - -19.3
    * - ``res_ready``
      - hold
-     - 178.4
-     - 178.4
+     - 126.4
+     - 126.4
      - 0.0
-     - 178.4
-     - 194.4
-     - -16.0
+     - 126.4
+     - 138.1
+     - -11.7
    * - ``lane_data0[0]``
      - setup
-     - -55.5
-     - -55.5
+     - -44.6
+     - -44.6
      - 0.0
-     - -55.5
-     - -50.8
-     - -4.7
+     - -44.6
+     - -40.5
+     - -4.2
    * - ``lane_data0[0]``
      - hold
-     - 76.4
-     - 76.4
+     - 66.1
+     - 66.1
      - 0.0
-     - 76.4
-     - 81.3
-     - -4.9
+     - 66.1
+     - 70.5
+     - -4.4
    * - ``egr_valid``
      - clock to output, late
-     - 384.6
-     - 385.6
-     - -0.9
-     - 403.9
-     - 404.8
+     - 309.4
+     - 310.4
      - -1.0
+     - 324.8
+     - 325.9
+     - -1.1
    * - ``egr_valid``
      - clock to output, early
-     - 382.8
-     - 370.8
-     - +12.0
-     - 363.7
-     - 352.3
-     - +11.4
+     - 305.6
+     - 296.3
+     - +9.3
+     - 290.3
+     - 281.5
+     - +8.9
    * - ``egr_fb[0]``
      - clock to output, late
-     - 345.1
-     - 347.8
-     - -2.6
-     - 362.4
-     - 365.2
-     - -2.8
+     - 253.1
+     - 255.6
+     - -2.5
+     - 265.7
+     - 268.4
+     - -2.7
    * - ``egr_fb[0]``
      - clock to output, early
-     - 343.9
-     - 333.6
-     - +10.3
-     - 326.7
-     - 316.9
-     - +9.8
+     - 252.9
+     - 243.5
+     - +9.4
+     - 240.3
+     - 231.3
+     - +9.0
    * - ``res_valid``
      - clock to output, late
-     - 348.3
-     - 350.9
+     - 274.9
+     - 277.3
+     - -2.4
+     - 288.6
+     - 291.2
      - -2.6
-     - 365.7
-     - 368.4
-     - -2.8
    * - ``res_valid``
      - clock to output, early
-     - 348.0
-     - 336.6
-     - +11.4
-     - 330.6
-     - 319.8
-     - +10.8
+     - 274.7
+     - 266.2
+     - +8.5
+     - 260.9
+     - 252.9
+     - +8.1
    * - ``ring_out_valid``
      - clock to output, late
-     - 510.4
-     - 511.1
-     - -0.7
-     - 535.9
-     - 536.7
-     - -0.8
+     - 345.4
+     - 346.0
+     - -0.6
+     - 362.7
+     - 363.3
+     - -0.6
    * - ``ring_out_valid``
      - clock to output, early
-     - 509.3
-     - 492.7
-     - +16.6
-     - 483.8
-     - 468.0
-     - +15.8
+     - 345.3
+     - 333.0
+     - +12.3
+     - 328.1
+     - 316.4
+     - +11.7
 
-As written, the model reproduces setup and hold exactly and the late clock-to-output within 3.4 ps. It misses the routed block in two ways, and the comparison therefore fails at both corners.
+As written, the model reproduces setup and hold exactly and the late clock-to-output within 3.0 ps. It misses the routed block in two ways, and the comparison therefore fails at both corners.
 
 Derates
-   The model's setup and hold arcs carry no on-chip variation, because OpenSTA writes the model with the derates set aside, and the SoC's derates do not reach inside a check arc. Under the functional mode's derates the block needs up to 33.6 ps more setup and 30.6 ps more hold at its core ports than the model gives at the slow corner, and up to 22.6 ps and 20.0 ps at the fast corner. At the lane port the shortfall is at most 7.3 ps at the slow corner and 4.9 ps at the fast corner.
+   The model's setup and hold arcs carry no on-chip variation, because OpenSTA writes the model with the derates set aside, and the SoC's derates do not reach inside a check arc. Under the functional mode's derates the block needs up to 30.6 ps more setup and 18.9 ps more hold at its core ports than the model gives at the slow corner, and up to 19.3 ps and 12.9 ps at the fast corner. At the lane port the shortfall is at most 6.6 ps at the slow corner and 4.4 ps at the fast corner.
 
 Early clock-to-output
-   The model has one clock-to-output table for each output, the late arrival, and a timer uses it for hold as well. The block's early arrival comes 17.2 ps to 37.0 ps sooner at the slow corner and 9.8 ps to 16.6 ps sooner at the fast corner, so hold at the SoC's capturing registers is optimistic by that much.
+   The model has one clock-to-output table for each output, the late arrival, and a timer uses it for hold as well. The block's early arrival comes 16.0 ps to 26.9 ps sooner at the slow corner and 8.1 ps to 12.3 ps sooner at the fast corner, so hold at the SoC's capturing registers is optimistic by that much.
 
-Until the model is fixed, the SoC must either add these amounts as margins on the block's ports or time the block's ports flat, with the netlist and the SPEF. The late clock-to-output of the model comes out 0.7 ps to 3.4 ps early, most likely because its load axis leaves out the wire between the output buffer and the pin.
+Until the model is fixed, the SoC must either add these amounts as margins on the block's ports or time the block's ports flat, with the netlist and the SPEF. The late clock-to-output of the model comes out 0.6 ps to 3.0 ps early, most likely because its load axis leaves out the wire between the output buffer and the pin.
 
-The model was first written from the functional SDC with its 10 fF output load in place. OpenSTA kept that load in the parasitics it had reduced for its first timing, so every late clock-to-output came out 14.5 ps to 33.9 ps late at the slow corner. The Liberty files written with run 14 have this fault. The views now take the load off and read the parasitics after the constraints.
+The model was first written from the functional SDC with its 10 fF output load in place. OpenSTA kept that load in the parasitics it had reduced for its first timing, so every late clock-to-output came out 14.5 ps to 33.9 ps late at the slow corner. The Liberty files written with run 14 had this fault. The views now take the load off and read the parasitics after the constraints, and run 20c's Liberty files were written that way.
 
 What was not checked
 --------------------
@@ -517,6 +517,6 @@ What was not checked
 * The fast SPEF carries the same parasitics as the slow one, so no minimum-RC case was timed.
 * Whether the SoC's router reaches the pins and the supply straps, which lie inside the abstract's whole-layer obstructions, was not tried.
 * SRAM timing rests on typical-only models derated by 10%, so every figure that passes through an SRAM is an estimate. The eight ports compared here start or end at port registers, not at SRAMs.
-* The views come from run 14's database, which is not signed off. Its open items (slack, clocks, electrical and the core clock tree) stand in the project's README.
-
-.. |TBD release run| replace:: TBD, release run
+* The views come from run 20c's database, which passes the sign-off command but is not signed off, because the core clock tree's skew is open.
+* Run 20c's model comparison tables are identical to those of run 20b, the same database before the ECO's last round, which swapped the pins of one cell.
+* ``make views-check-demo`` was not run on run 20c's views.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +215,36 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 25,900 synthesised
      - 60,552
      - ``17_designed_tree.rst``
+   * - 20a
+     - ``307a25f``, ``make signoff`` in a clean clone
+     - synthesis to GDS and views, whole sign-off run (SIGNOFF FAIL on three stale pending rows; open: slack) and the project's checks
+     - -11.0 at 6 after the ECO (sign-off -11.0)
+     - -34.3
+     - +3.4 (fast), both modes
+     - 0
+     - 0 at the end of detailed routing (24 min) and of the ECO
+     - 25,900 synthesised
+     - 60,552
+     - ``20_release.rst``
+   * - 20b
+     - ``9d9162c``, the same clone: the ECO stage again on run 20a's routed database
+     - ECO (27 cells changed, 145 nets routed again), GDS, views, whole sign-off run (SIGNOFF OPEN: slack)
+     - -3.0 at 1 (sign-off -3.0)
+     - -3.0
+     - +3.4 (fast), both modes
+     - 0
+     - 0
+     - 25,900 synthesised
+     - 60,552
+     - ``20_release.rst``
+   * - 20c
+     - ``b25d39f``, the same clone: a last ECO round on run 20b's routes
+     - last ECO round (pins of one cell swapped), GDS, views, whole sign-off run (SIGNOFF PASS, 28 passed) and the project's checks (the core clock report fails on skew)
+     - +2.4 (sign-off +2.4)
+     - 0.0
+     - +3.0 (fast), both modes
+     - 0
+     - 0
+     - 25,900 synthesised
+     - 60,552
+     - ``20_release.rst``
