@@ -52,9 +52,10 @@ Closed:
 Open:
 
 - the core clock tree's skew, in `signoff/pending`: 176.1 ps at the slow corner against 80. The registers on the register taps arrive at about 220 to 270 ps, those behind gates with leaf trees of their own at about 280 to 335 ps, and a few behind gates that drive them directly near 187 ps. Five attempts are recorded there; insertion now meets its limit at 348.7 ps;
-- the timing model is optimistic against the routed block by up to about 35 ps (no derate in its check arcs, and one late clock-to-output table that a timer also uses for hold); the SoC must add the margins given in `doc/integration.rst` or time the block flat;
+- the timing model is optimistic against the routed block by up to 30.6 ps of setup and 26.9 ps of clock-to-output at the slow corner (no derate in its check arcs, and one late clock-to-output table that a timer also uses for hold); the SoC must add the margins given in `doc/integration.rst` or time the block flat;
 - the GDS holds no layout for the fakeram cells, which the kit does not ship; the sign-off command's DRC and LVS take them as their LEF abstracts;
 - the ECO stage's setup repair runs without rebuffering, because rebuffering on this database stopped with RSZ-0074 or crashed, and each round's changed nets come out 11 to 18 ps slower once routed than repair's estimate, which the first round's 15 ps margin and the second round cover;
+- run 20c reused run 20a's stages up to detailed routing by content key in the same clone; a fresh clone at `b25d39f` was not run end to end, and `make views-check`, which `make signoff` does not include, was run by hand on its views;
 - four mutants survive (0, 21, 106 and 107). By reading the RTL, none changes an output under inputs that the specification allows: 0 inverts a bit of a column index an even number of times between its uses, 21 leaves a lane's arm synchronizer unreset for two cycles in which nothing reads it, 106 reloads the paired reference sample in cycles in which no unit reads it, and 107 matches a start that never comes outside the idle state. The command's proofs timed out on them, so this is not proved.
 
 Not signed off: only a whole `signoff run` that ends in SIGNOFF PASS, with the project's own checks passing, signs the block off. `signoff run --release` was not run, since the core clock tree's skew is open.
