@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it, and run 21 those of its ECO stage alone. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +248,14 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 25,900 synthesised
      - 60,552
      - ``20_release.rst``
+   * - 21
+     - ``3d58272``, run 20c's routed database (stages up to detailed routing kept by content key)
+     - both ECO rounds with the core clock tree padded toward its latest sink; clock report (core_clk 367.8 ps insertion, 152.8 ps skew at the slow corner); no sign-off run; taken out again
+     - +19.0 (ECO's view)
+     - 0.0
+     - +2.3 (fast), ECO's view
+     - 0
+     - 0
+     - 25,900 synthesised
+     - 60,552
+     - ``21_clock_pads.rst``
