@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- the core clock tree's skew, in `signoff/pending`: 176.1 ps at the slow corner against 80. The registers on the register taps arrive at about 220 to 270 ps, those behind gates with leaf trees of their own at about 280 to 335 ps, and a few behind gates that drive them directly near 187 ps. Five attempts are recorded there; insertion now meets its limit at 348.7 ps;
+- the core clock tree's skew, in `signoff/pending`: 176.1 ps at the slow corner against 80. The registers on the register taps arrive at about 220 to 270 ps, those behind gates with leaf trees of their own at about 280 to 335 ps, and a few behind gates that drive them directly near 187 ps. Six attempts are recorded there; insertion now meets its limit at 348.7 ps. The last (run 21, `runs/21_clock_pads.rst`) padded every early branch toward the latest sink in the ECO rounds and reached 152.8 ps of skew with 367.8 ps of insertion, and was taken out again. What stays early is the rb unit's step index flops and their leaves: their paths to the twiddle difference and sums rely on about 60 ps of useful skew, so the step index decode must be shortened in the RTL before the tree can be padded to one arrival. The figure counts the latest sink's late arrival against the earliest sink's early arrival, so the derates alone take about 50 ps of the 80;
 - the timing model is optimistic against the routed block by up to 30.6 ps of setup and 26.9 ps of clock-to-output at the slow corner (no derate in its check arcs, and one late clock-to-output table that a timer also uses for hold); the SoC must add the margins given in `doc/integration.rst` or time the block flat;
 - the GDS holds no layout for the fakeram cells, which the kit does not ship; the sign-off command's DRC and LVS take them as their LEF abstracts;
 - the ECO stage's setup repair runs without rebuffering, because rebuffering on this database stopped with RSZ-0074 or crashed, and each round's changed nets come out 11 to 18 ps slower once routed than repair's estimate, which the first round's 15 ps margin and the second round cover;
@@ -79,6 +79,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 | `make signoff` | everything from a clean checkout to the views, then the whole `signoff run` (recorded in `runs/signoff.csv`), the clock, pointer-bus and SLVT reports, the scan shift simulation and the four-state check |
 | `make backend-reports`, `make scan-shift` | the project's own checks on the routed database: clock insertion and skew, pointer-bus delay and spread, SLVT share, the shift-mode exception's proof (`scripts/shift_exceptions.tcl`), and the scan shift simulation |
 | `make backend-reports-demo`, `make scan-shift-demo` | the same checks on a bad input, which must fail |
+| `make clock-sinks` | every core clock sink of the final database with its arrival at both corners, the setup slack of the paths that start there and its clock path (`build/flow/reports/clock_sinks.txt`), summed by the structure above it |
 | `make latency-record` | the release latency lines of the last whole `signoff run` (bench and final-netlist runs) into `runs/latency.txt` |
 | `make picture` | the routed layout picture, and a picture of the estimated routing congestion (RUDY) with a summary of its bins |
 
