@@ -169,3 +169,12 @@ Before and after
      - 348.7, 176.1
 
 Not done: the core clock tree's skew is still missed, and the ECO stage's estimate of its changed nets was not traced further than the margins above. A fresh clone at ``b25d39f`` was not run from synthesis; run 20c reused run 20a's stages by content key.
+
+Run 22: release 1.0 from a fresh clone
+--------------------------------------
+
+Run 22 is ``make signoff`` in a fresh clone of commit ``63e626a``, whose flow, constraints and RTL are those of ``b25d39f``, with ``build/`` empty at the start, from synthesis on, every stage on 8 threads (04:36 to 07:01). Every database came out byte for byte as run 20c's (floorplan, placement, scan, clock tree, global and detailed route, both ECO rounds, ``final/final.odb``); the final GDS differs only in the dates of its library and structure records (14,365,404 records each, equal once those dates are set aside). The whole sign-off run gave::
+
+   SIGNOFF PASS wear_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and its record equals ``runs/signoff.csv``. The project's checks gave the same as run 20c: the clock report fails on the core clock's skew (348.7 and 176.1 ps slow, 263.6 and 144.1 ps fast), the pointer spread, SLVT share and shift exception reports pass, the scan shift simulation passes on all 16 chains, and the four-state check passes (and fails, as it must, with its reset left unknown). ``make signoff`` ends with an error from the clock report alone.

@@ -259,3 +259,14 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 25,900 synthesised
      - 60,552
      - ``21_clock_pads.rst``
+   * - 22
+     - ``63e626a`` (flow of ``b25d39f``), fresh clone, ``build/`` empty
+     - ``make signoff`` from synthesis: every database byte for byte run 20c's; whole sign-off run (SIGNOFF PASS, 28 passed) and the project's checks (the core clock report fails on skew)
+     - +2.4 (sign-off +2.4)
+     - 0.0
+     - +3.0 (fast), both modes
+     - 0
+     - 0
+     - 25,900 synthesised
+     - 60,552
+     - ``20_release.rst``

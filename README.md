@@ -4,7 +4,7 @@ Wear-EVM is the DPD-aware EVM analyzer of a massive-MIMO radio's front-end SoC. 
 
 ![Routed layout, run 20c](runs/routed.png)
 
-**Status: not signed off.** Release 1.0 is commit `b25d39f` (tag `v1.0`), and its figures come from run 20c: `make signoff` in a clean clone, first at commit `307a25f` from synthesis on (run 20a), then at `b25d39f` in the same clone, where every stage up to detailed routing found its inputs unchanged by content and was kept, and the two ECO rounds, the GDS, the views, the whole `signoff run` and the project's checks ran again (`runs/20_release.rst`). The whole `signoff run` on run 20c ends SIGNOFF PASS with 28 checks passed (the tool's lines in `runs/20_release.rst`, figures in `runs/signoff.csv`). The block is not signed off, because the core clock tree misses the specification's skew limit of 80 ps (176.1 ps at the slow corner, with 348.7 ps of insertion against 350), which the project's own `scripts/clock_report.tcl` checks and the pending list carries. The hand-off views were written and read back, with two findings: the GDS has no layout for the SRAMs, which the kit does not ship, and the timing model carries no derate and only the late clock-to-output (`doc/integration.rst`).
+**Status: not signed off.** Release 1.0 is commit `b25d39f` (tag `v1.0`), and its figures come from run 20c: `make signoff` in a clean clone, first at commit `307a25f` from synthesis on (run 20a), then at `b25d39f` in the same clone, where every stage up to detailed routing found its inputs unchanged by content and was kept, and the two ECO rounds, the GDS, the views, the whole `signoff run` and the project's checks ran again (`runs/20_release.rst`). The whole `signoff run` on run 20c ends SIGNOFF PASS with 28 checks passed (the tool's lines in `runs/20_release.rst`, figures in `runs/signoff.csv`). Run 22, `make signoff` in a fresh clone of commit `63e626a` (the flow of `b25d39f`) with `build/` empty, rebuilt every database byte for byte from synthesis and gave the same sign-off result and the same figures. The block is not signed off, because the core clock tree misses the specification's skew limit of 80 ps (176.1 ps at the slow corner, with 348.7 ps of insertion against 350), which the project's own `scripts/clock_report.tcl` checks and the pending list carries. The hand-off views were written and read back, with two findings: the GDS has no layout for the SRAMs, which the kit does not ship, and the timing model carries no derate and only the late clock-to-output (`doc/integration.rst`).
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ Open:
 - the timing model is optimistic against the routed block by up to 30.6 ps of setup and 26.9 ps of clock-to-output at the slow corner (no derate in its check arcs, and one late clock-to-output table that a timer also uses for hold); the SoC must add the margins given in `doc/integration.rst` or time the block flat;
 - the GDS holds no layout for the fakeram cells, which the kit does not ship; the sign-off command's DRC and LVS take them as their LEF abstracts;
 - the ECO stage's setup repair runs without rebuffering, because rebuffering on this database stopped with RSZ-0074 or crashed, and each round's changed nets come out 11 to 18 ps slower once routed than repair's estimate, which the first round's 15 ps margin and the second round cover;
-- run 20c reused run 20a's stages up to detailed routing by content key in the same clone; a fresh clone at `b25d39f` was not run end to end, and `make views-check`, which `make signoff` does not include, was run by hand on its views;
+- `make views-check`, which `make signoff` does not include, was run by hand on run 20c's views;
 - four mutants survive (0, 21, 106 and 107). By reading the RTL, none changes an output under inputs that the specification allows: 0 inverts a bit of a column index an even number of times between its uses, 21 leaves a lane's arm synchronizer unreset for two cycles in which nothing reads it, 106 reloads the paired reference sample in cycles in which no unit reads it, and 107 matches a start that never comes outside the idle state. The command's proofs timed out on them, so this is not proved.
 
 Not signed off: only a whole `signoff run` that ends in SIGNOFF PASS, with the project's own checks passing, signs the block off. `signoff run --release` was not run, since the core clock tree's skew is open.
