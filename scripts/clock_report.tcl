@@ -1,17 +1,6 @@
-set project_dir [file dirname [file dirname [file normalize [info script]]]]
-if {![info exists ::env(FLOW_INPUT)]} {
-  set ::env(FLOW_INPUT) $project_dir/build/flow/final/final.odb
-}
+source [file join [file dirname [file normalize [info script]]] routed_timing.tcl]
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 350.0}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_PS)] ? $::env(CLOCK_SKEW_PS) : 80.0}]
-source $project_dir/flow/corners.tcl
-source $project_dir/flow/stage_report.tcl
-
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/wear_evm_func.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-puts "parasitics [annotate_parasitics]"
 
 # insertion delay and skew over every sink of the tree, srams included
 set failures 0

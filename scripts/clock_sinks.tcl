@@ -4,19 +4,8 @@
 # Writes one line a sink to CLOCK_SINKS (default build/flow/reports/
 # clock_sinks.txt): instance, slow ps, fast ps, slack ps (or none), then the
 # clock path from the root as instance:master. scripts/clock_sinks.py sums it.
-set project_dir [file dirname [file dirname [file normalize [info script]]]]
-if {![info exists ::env(FLOW_INPUT)]} {
-  set ::env(FLOW_INPUT) $project_dir/build/flow/final/final.odb
-}
+source [file join [file dirname [file normalize [info script]]] routed_timing.tcl]
 set output [expr {[info exists ::env(CLOCK_SINKS)] ? $::env(CLOCK_SINKS) : "$project_dir/build/flow/reports/clock_sinks.txt"}]
-source $project_dir/flow/corners.tcl
-source $project_dir/flow/stage_report.tcl
-
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/wear_evm_func.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-puts "parasitics [annotate_parasitics]"
 
 set all [::clock_arrival::latencies {}]
 if {![dict exists $all core_clk]} {

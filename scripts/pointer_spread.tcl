@@ -1,17 +1,6 @@
-set project_dir [file dirname [file dirname [file normalize [info script]]]]
-if {![info exists ::env(FLOW_INPUT)]} {
-  set ::env(FLOW_INPUT) $project_dir/build/flow/final/final.odb
-}
+source [file join [file dirname [file normalize [info script]]] routed_timing.tcl]
 set delay_limit [expr {[info exists ::env(POINTER_DELAY_PS)] ? $::env(POINTER_DELAY_PS) : 900.0}]
 set spread_limit [expr {[info exists ::env(POINTER_SPREAD_PS)] ? $::env(POINTER_SPREAD_PS) : 200.0}]
-source $project_dir/flow/corners.tcl
-source $project_dir/flow/stage_report.tcl
-
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/wear_evm_func.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-puts "parasitics [annotate_parasitics]"
 
 # Gray pointer buses, four lanes each way
 set buses {}

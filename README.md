@@ -80,6 +80,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 | `make backend-reports`, `make scan-shift` | the project's own checks on the routed database: clock insertion and skew, pointer-bus delay and spread, SLVT share, the shift-mode exception's proof (`scripts/shift_exceptions.tcl`), and the scan shift simulation |
 | `make backend-reports-demo`, `make scan-shift-demo` | the same checks on a bad input, which must fail |
 | `make clock-sinks` | every core clock sink of the final database with its arrival at both corners, the setup slack of the paths that start there and its clock path (`build/flow/reports/clock_sinks.txt`), summed by the structure above it |
+| `make clock-whatif` | setup at the slow corner on the final database with every core clock sink moved up to within the skew limit of the latest one, as perfect pads would move it: the endpoints that would fail and their startpoints (`build/flow/reports/clock_whatif.txt`) |
 | `make latency-record` | the release latency lines of the last whole `signoff run` (bench and final-netlist runs) into `runs/latency.txt` |
 | `make picture` | the routed layout picture, and a picture of the estimated routing congestion (RUDY) with a summary of its bins |
 
