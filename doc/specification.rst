@@ -389,4 +389,4 @@ RTL freeze
 
 The RTL is frozen at its state in commit ``baa37ef`` with ``MAC_COLUMNS`` at 1. At 53% utilization it gives a die of 291.87 x 189.81 um (core 282.80 x 180.63 um), with 9,838 um\ :sup:`2` of cells at scan size and 17,231 um\ :sup:`2` of macros. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and the run record that gives the reason names it.
 
-From run 17 the core clock tree is the designed trunk above, and the RTL has one clock gate per gated group (the halfband gates take the ungated clock) and the reference phase rule of review case A1. Its skew still misses the 80 ps target (insertion meets 350 ps since run 20); the project's README lists the figures. Skew here is the latest sink's late arrival less the earliest sink's early arrival, both with the derates, so the derates alone take about 50 ps at 330 ps of insertion and the sinks must lie within about 35 ps of each other. Run 21 padded every early branch toward the latest sink and left the rb unit's step index flops and their leaves about 70 ps early: their paths through the step table to the twiddle difference and sums (917 ps of data path at the slow corner) rely on that skew, so a registered decode of the step index is the RTL change that the skew needs, and its reason is run 21's record.
+From run 17 the core clock tree is the designed trunk above, and the RTL has one clock gate per gated group (the halfband gates take the ungated clock) and the reference phase rule of review case A1. Its skew still misses the 80 ps target (insertion meets 350 ps since run 20); the project's README lists the figures. Skew here is the latest sink's late arrival less the earliest sink's early arrival, both with the derates, so the derates alone take about 50 ps at 330 ps of insertion and the sinks must lie within about 35 ps of each other. Run 21 padded every early branch toward the latest sink and left the rb unit's step index flops and their leaves about 70 ps early, since their paths rely on the tree's skew. With every sink moved within the limit (``make clock-whatif``), only three register groups of the spectral unit fail on run 20c: the rb unit's bank parity and step index, and the transform's word select. Run 24 registered the step, decoded from the sequencer's next values, gave the bank parity a copy for each half of each word's select, and built the transform's data differences as carry-select adders; with those, no path of the core clock needs the skew, but that run's clock stage gave the spectral unit's main gate five levels and the insertion missed, so the change waits for a tree that keeps that gate at four levels (run 23's record).

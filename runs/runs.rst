@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it, and run 21 those of its ECO stage alone. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it, and runs 21, 23 and 24 those of their ECO stage alone. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +270,25 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 25,900 synthesised
      - 60,552
      - ``20_release.rst``
+   * - 23
+     - flow of ``3d58272`` with chains in front of single sinks and a guard below the latest sink (not committed on its own; ``fdb1e6c`` holds a later form), run 20c's routed database
+     - both ECO rounds padded; clock report (core_clk 367.8 ps insertion, 151.2 ps skew at the slow corner); 889 router markers after the last round; no sign-off run
+     - +6.5 (ECO's view)
+     - 0.0
+     - -6.4 (fast), ECO's view
+     - 0
+     - 889
+     - 25,900 synthesised
+     - 60,552
+     - ``23_skew_paths.rst``
+   * - 24
+     - RTL and scripts of ``fdb1e6c`` (comments edited after the run), ``build/`` empty
+     - synthesis to both ECO rounds, with the RTL changed at the three register groups that the what-if named, and the padding of run 23 with a ceiling and a gate bypass; clock report (core_clk 354.1 ps insertion, 99.1 ps skew at the slow corner); no sign-off run; taken out again
+     - +19.4 (ECO's view); +3.2 at detailed route before the ECO
+     - 0.0
+     - +3.0 (fast), ECO's view
+     - 0
+     - 0
+     - 25,900 synthesised
+     - 60,192
+     - ``23_skew_paths.rst``

@@ -24,7 +24,7 @@ Figures are from run 20c (commit `b25d39f`) unless the row says otherwise, judge
 | Testbench, twelve runs | pass | pass, including `phase` (review case A1, and a lane reset swept over the release point with the phase unknown) and captures at both ends of the offset range (A4) | bench |
 | Coverage, lines and branches | 90% | 99.1% and 98.9% | whole `signoff run` |
 | Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 90% (18 of 20); survivors 0, 21, 106 and 107 are listed under open items | whole `signoff run` |
-| Clock insertion and skew, core_clk | 350 ps, 80 ps | 348.7 ps, 176.1 ps slow; 263.6 ps, 144.1 ps fast (skew missed; run 17e: 361.8 and 188.8 slow) | extracted, `scripts/clock_report.tcl` |
+| Clock insertion and skew, core_clk | 350 ps, 80 ps | 348.7 ps, 176.1 ps slow; 263.6 ps, 144.1 ps fast (skew missed; run 24, changed RTL, not adopted: 354.1 and 99.1 slow; run 17e: 361.8 and 188.8 slow) | extracted, `scripts/clock_report.tcl` |
 | Clock insertion and skew, lane clocks | 350 ps, 80 ps | 149.9 ps, 43.6 ps at worst | extracted |
 | Port registers against their clock's mean | within 30 ps (the sign-off command holds ASAP7 to 5% of the period, 47 ps) | core_clk: 0 of 260 over 47 ps, worst 18.4 ps (u_reference.written_snapshot[5]); lanes and ring pass (run 17e: 3 over, worst +70.6 ps) | whole `signoff run` |
 | Clock-pin slew at the typical corner, data slew | 60 ps, 320 ps | 48.9 ps, 284.9 ps at worst | whole `signoff run` |
@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- the core clock tree's skew, in `signoff/pending`: 176.1 ps at the slow corner against 80. The registers on the register taps arrive at about 220 to 270 ps, those behind gates with leaf trees of their own at about 280 to 335 ps, and a few behind gates that drive them directly near 187 ps. Six attempts are recorded there; insertion now meets its limit at 348.7 ps. The last (run 21, `runs/21_clock_pads.rst`) padded every early branch toward the latest sink in the ECO rounds and reached 152.8 ps of skew with 367.8 ps of insertion, and was taken out again. What stays early is the rb unit's step index flops and their leaves: their paths to the twiddle difference and sums rely on about 60 ps of useful skew, so the step index decode must be shortened in the RTL before the tree can be padded to one arrival. The figure counts the latest sink's late arrival against the earliest sink's early arrival, so the derates alone take about 50 ps of the 80;
+- the core clock tree's skew, in `signoff/pending`: 176.1 ps at the slow corner against 80. The registers on the register taps arrive at about 220 to 270 ps, those behind gates with leaf trees of their own at about 280 to 335 ps, and a few behind gates that drive them directly near 187 ps. Eight attempts are recorded there; insertion meets its limit at 348.7 ps. The figure counts the latest sink's late arrival against the earliest sink's early arrival, so the derates alone take about 50 ps of the 80. `make clock-whatif` showed that on run 20c only three register groups of the spectral unit need the tree's skew (the rb unit's bank parity and step index, the transform's word select: 19 endpoints). Run 24 (`runs/23_skew_paths.rst`) changed the RTL at those three, took it through the whole flow and padded the tree in both ECO rounds: no path needs the skew any more, and the skew came to 99.1 ps, but the clock stage gave the spectral unit's main gate one level more than before and the insertion rose to 354.1 ps, so the change was taken out again (kept in commit `fdb1e6c`). What remains is the tree: that gate's depth in the clock stage, and the sinks that two rounds of pads leave below 290 ps;
 - the timing model is optimistic against the routed block by up to 30.6 ps of setup and 26.9 ps of clock-to-output at the slow corner (no derate in its check arcs, and one late clock-to-output table that a timer also uses for hold); the SoC must add the margins given in `doc/integration.rst` or time the block flat;
 - the GDS holds no layout for the fakeram cells, which the kit does not ship; the sign-off command's DRC and LVS take them as their LEF abstracts;
 - the ECO stage's setup repair runs without rebuffering, because rebuffering on this database stopped with RSZ-0074 or crashed, and each round's changed nets come out 11 to 18 ps slower once routed than repair's estimate, which the first round's 15 ps margin and the second round cover;
