@@ -162,7 +162,7 @@ What stays, and what comes next
 
 Run 24 is the best skew so far, but its insertion misses the limit, and it had no whole sign-off run, so the RTL and the ECO changes were taken out again (commit ``9c8d29f``); commit ``fdb1e6c`` keeps them. What holds the figure now is no longer timing but the tree:
 
-- the latest sinks are the spectral unit's main gate's registers, five levels below the gate in this run's tree; bypassing the first level brought them from 338.4 to about 327 ps, still 4 ps over what the late derate allows under 350 ps. The clock stage's log shows why: the tree builder found that gate's 1,062 registers over a region of 115 x 101 um (run 20c: 913 registers over 43 x 115 um), clustered them into 66 leaves (run 20c: 47) and built one H-tree level more, with 174 um of wire to the average sink (run 20c: 83 um). The placement of that group, or a tap one rung higher up the trunk for its gate (onto the centre net, as the ladders of ``flow/cts.tcl`` move taps from column to side to feed), is the next step;
+- the latest sinks are the spectral unit's main gate's registers, five levels below the gate in this run's tree; bypassing the first level brought them from 338.4 to about 327 ps, still 4 ps over what the late derate allows under 350 ps. The clock stage's log and the placed databases show why: that gate's 1,062 registers stand from x = 72 to 235 um (run 20c: 913 registers from 75 to 138 um; the rb unit's share east of 110 um grew from 230 to 256 registers and the multiplier's from 55 to 157), so the tree builder clustered them into 66 leaves (run 20c: 47) and built one H-tree level more, with 174 um of wire to the average sink (run 20c: 83 um). The placement of that group, or a tap one rung higher up the trunk for its gate (onto the centre net, as the ladders of ``flow/cts.tcl`` move taps from column to side to feed), is the next step;
 - 314 sinks stay below 290 ps, where the padded estimate of each round and the routes that follow differ by up to about 20 ps; a third round, or pads placed from the what-if's arrivals rather than branch by branch, would take them up.
 
 Seen on the way: two of the project's report scripts run at once on one database collide, since each writes its extracted parasitics to the same file beside the database (``final.report.spef``); one of them stopped on a syntax error in that file, and was run again alone.
