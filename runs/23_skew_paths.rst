@@ -50,7 +50,7 @@ The RTL changes, each function-preserving at every cycle:
 - ``rtl/rb_unit.sv``: the step is a register, decoded from the sequencer's next values (``state_next``, ``sweep_next``, ``step_index_next``, ``bin_step_index_next``), which the sequencer's registers now also take; the bank parity has four copies, one for each half of each bin word's select, loaded from its next value and kept apart by the keep attribute.
 - ``rtl/fft_engine.sv``: the data differences use the carry-select adder of the rb unit, which moves to the package (``wear_evm_pkg::select_sum``).
 
-The testbench's twelve runs pass on the changed RTL (``signoff run --only lock,design,bench``: 20 of 20 items), and each change was seen to fail the bench once when broken: the step decoded from the current values instead of the next, one parity copy loaded from the register instead of its next value, and one data difference's carry-in cleared. Coverage and mutants were not run on the changed RTL.
+The testbench's twelve runs pass on the changed RTL (``signoff run --only lock,design,bench``: 20 of 20 items), and each change was seen to fail the bench once when broken: the step decoded from the current values instead of the next, one parity copy loaded from the register instead of its next value, and one data difference's carry-in cleared. After the run, on the same RTL, ``signoff run --only lock,design,bench,coverage,mutants`` passed (lines 99.1%, branches 98.8%, mutants 93.3% and 85.0% of control ones; survivors 0, 21, 96, 107 and 108, of which 96 and 108 lie in the changed rb unit: the wait state's condition for the step index's next value stuck at 0, where the index is already 0, and the idle state's start stuck at 1 for the issue bin, which nothing reads in that state; neither was proved equivalent), and ``signoff run --only equiv,rtl`` on run 24's synthesis and final database passed (the rtl check with 28 of 39,914 compare points on random cycles, so not a full proof).
 
 The flow ran from synthesis with ``build/`` empty (commit of the changed RTL, 8 threads). Synthesis gave 61,005 cells (run 20: 60,409) and placement 60,192. Setup at the slow corner, against run 20c's flow at the same stages:
 
