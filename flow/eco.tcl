@@ -76,6 +76,48 @@ puts "eco: scan chains mended at [llength $mended] synchronizer stages"
 source $flow_dir/clock_balance.tcl
 set clock_touched [move_slow_clock_drivers 250.0 10.0]
 lappend clock_touched {*}[sram_clock_leaves 15.0]
+
+# core clock branches padded toward the tree's latest sink
+# The designed tree leaves its sinks spread over 135 ps at the slow corner
+# (run 20c, routed: gates' leaf trees at 280 to 322 ps, register taps at 203
+# to 271 ps, small gates' copies from 187 ps), 176 ps of skew with the early
+# and late derates, against 80 ps. Pads go in front of every early branch
+# (flow/clock_pad.tcl); the extracted parasitics are read again with the pads
+# in the places of the pins that they drive, and the pads' own nets estimated.
+# The last round pads again on the first round's routes. A gate whose tree
+# reaches past the ceiling first drives its first buffer's loads itself
+# (run 24: the spectral unit's main gate, five levels deep).
+source $flow_dir/clock_tree.tcl
+source $flow_dir/clock_pad.tcl
+lassign [bypass_late_gate_buffers core_clk $clock_pad_ceiling_ps] bypass_moves clock_rerouted
+if {[llength $bypass_moves]} {
+  set bypassed_spef [file rootname $::env(FLOW_OUTPUT)]_bypassed.spef
+  repin_spef $spef $bypassed_spef $bypass_moves
+  set spef $bypassed_spef
+  estimate_parasitics -placement
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
+  estimate_edited_nets [concat $scan_touched $clock_touched]
+}
+lassign [pad_early_branches core_clk $clock_pad_buffer $clock_pad_delay_ps $clock_pad_setup_margin_ps $clock_pad_guard_ps $clock_pad_branch_guard_ps $clock_pad_ceiling_ps $clock_pad_sink_window_ps] pad_nets pad_moves
+lappend clock_touched {*}$pad_nets
+if {[llength $pad_moves]} {
+  set padded_spef [file rootname $::env(FLOW_OUTPUT)]_padded.spef
+  repin_spef $spef $padded_spef $pad_moves
+  set spef $padded_spef
+}
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
+estimate_edited_nets [concat $scan_touched $clock_touched]
+foreach scene {slow fast} {
+  report_clock_latency -clocks core_clk -scenes $scene -digits 1 > $reports/${eco_name}_clock_$scene.txt
+  puts [exec cat $reports/${eco_name}_clock_$scene.txt]
+}
+timing_summary ${eco_name}_padded
+
 lappend clock_touched {*}[balance_port_registers core_clk 28.0 25.0]
 
 # The edits above leave nets on the estimator's list of changed nets, which
@@ -162,7 +204,7 @@ check_placement -verbose
 # The wires of every net on a changed, moved or new cell are taken up and
 # routed again, since the router keeps a routed net as it is.
 set touched [dict create]
-foreach net [concat $scan_touched $clock_touched] {
+foreach net [concat $scan_touched $clock_touched $clock_rerouted] {
   dict set touched [$net getName] $net
 }
 proc take_up {inst touched_name} {

@@ -1,4 +1,6 @@
-module fft_engine (
+module fft_engine
+  import wear_evm_pkg::select_sum;
+(
   input  logic               clk,
   input  logic               reset,
   input  logic               start,
@@ -240,8 +242,11 @@ module fft_engine (
 
   assign sum_real = 20'(upper_real) + 20'(lower_real);
   assign sum_imag = 20'(upper_imag) + 20'(lower_imag);
-  assign d_real = 20'(upper_real) - 20'(lower_real);
-  assign d_imag = 20'(upper_imag) - 20'(lower_imag);
+  // The differences feed the multiplier's operand registers straight from the word selects,
+  // so they take the carry-select adder: as a ripple subtract the select of the upper word to
+  // d_real was a path that held the core clock tree's skew (run 23's record).
+  assign d_real = 20'(select_sum(50'(upper_real), ~50'(lower_real), 1'b1));
+  assign d_imag = 20'(select_sum(50'(upper_imag), ~50'(lower_imag), 1'b1));
 
   // d_sum: four rows to two, the lower parts inverted with their +2 in the free carry places,
   // then a carry-select add. The and-or pick stops synthesis from folding the two upper adders

@@ -1,4 +1,6 @@
-module rb_unit (
+module rb_unit
+  import wear_evm_pkg::select_sum;
+(
   input  logic               clk,
   input  logic               reset,
   input  logic               start,
@@ -256,22 +258,36 @@ module rb_unit (
   assign power_x_adjusted = {power_x[49:1], power_x[0] | power_x_zero};
 
   // current step
+  // The step is registered, decoded from the sequencer's next values, so that its table
+  // stands a cycle ahead of the operand selects: decoded from the step index in the cycle of
+  // use, the table and the operand selects behind it were the paths that held the core clock
+  // tree's skew (run 23's record).
   logic  issue;
   step_t step;
   logic  ops_per_bin_last;
   logic  sweep_last;
 
-  always_comb begin
-    if (state == BINS) begin
-      step = bin_step(bin_step_index);
-    end else begin
-      case (sweep)
-        SWEEP_GAIN:   step = gain_step(step_index);
-        SWEEP_GRAM:   step = gram_step(step_index);
-        SWEEP_ERROR:  step = error_step(step_index);
-        default:      step = square_step(step_index);
-      endcase
+  state_t     state_next;
+  sweep_t     sweep_next;
+  logic [4:0] step_index_next;
+  logic [2:0] bin_step_index_next;
+  logic       issue_parity_next;
+
+  function automatic step_t table_step(state_t at_state, sweep_t at_sweep, logic [4:0] index,
+                                       logic [2:0] bin_index);
+    if (at_state == BINS) begin
+      return bin_step(bin_index);
     end
+    case (at_sweep)
+      SWEEP_GAIN:  return gain_step(index);
+      SWEEP_GRAM:  return gram_step(index);
+      SWEEP_ERROR: return error_step(index);
+      default:     return square_step(index);
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    step <= table_step(state_next, sweep_next, step_index_next, bin_step_index_next);
   end
 
   assign issue = (state == BINS) || (state == SWEEP);
@@ -292,6 +308,106 @@ module rb_unit (
     return reversed;
   endfunction
 
+  // next values of the registers that the step table and the bank selects read
+  always_comb begin
+    state_next = state;
+    sweep_next = sweep;
+    step_index_next = step_index;
+    bin_step_index_next = bin_step_index;
+    issue_parity_next = issue_parity;
+    if (reset) begin
+      state_next = IDLE;
+      sweep_next = SWEEP_GAIN;
+      step_index_next = '0;
+      bin_step_index_next = '0;
+      issue_parity_next = ^FIRST_BIN;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state_next = PREFETCH;
+            issue_parity_next = ^FIRST_BIN;
+          end
+        end
+        PREFETCH: begin
+          if (prefetch_count == 2'd1) begin
+            state_next = BINS;
+            bin_step_index_next = '0;
+          end
+        end
+        BINS: begin
+          if (ops_per_bin_last) begin
+            bin_step_index_next = '0;
+            issue_parity_next = ^(issue_bin + 12'd1);
+            if (bins_left == 12'd1) begin
+              state_next = DRAIN;
+            end
+          end else begin
+            bin_step_index_next = bin_step_index + 3'd1;
+          end
+        end
+        SWEEP: begin
+          if (sweep_last) begin
+            step_index_next = '0;
+            if (!(sweep == SWEEP_ERROR && !sweep_imag)) begin
+              state_next = DRAIN;
+            end
+          end else begin
+            step_index_next = step_index + 5'd1;
+          end
+        end
+        DRAIN: begin
+          if (tag_valid == '0) begin
+            case (follow)
+              AFTER_GAIN_BINS: begin
+                state_next = SWEEP;
+                sweep_next = SWEEP_GAIN;
+                step_index_next = '0;
+              end
+              AFTER_GAIN_NUMERATOR: state_next = GAIN_DIVIDE;
+              AFTER_BINS:           state_next = WAIT_DIVIDER;
+              AFTER_GRAM:           state_next = WAIT_RESULT;
+              AFTER_ERROR:          state_next = WAIT_DIVIDER;
+              default:              state_next = (rb == LAST_RB) ? FINISH : PREFETCH;
+            endcase
+          end
+        end
+        GAIN_DIVIDE: begin
+          if (divider_done) begin
+            if (!sweep_imag) begin
+              state_next = SWEEP;
+              sweep_next = SWEEP_GAIN;
+              step_index_next = '0;
+            end else begin
+              issue_parity_next = ^FIRST_BIN;
+              state_next = PREFETCH;
+            end
+          end
+        end
+        WAIT_DIVIDER: begin
+          if (!divider_busy && !divider_start) begin
+            state_next = SWEEP;
+            step_index_next = '0;
+            sweep_next = (follow == AFTER_BINS) ? SWEEP_GRAM : SWEEP_SQUARE;
+          end
+        end
+        WAIT_RESULT: begin
+          if (!result_valid) begin
+            state_next = SWEEP;
+            sweep_next = SWEEP_ERROR;
+            step_index_next = '0;
+          end
+        end
+        FINISH: begin
+          if (!divider_busy && !divider_start && !linear_pending && !result_valid) begin
+            state_next = IDLE;
+          end
+        end
+        default: state_next = IDLE;
+      endcase
+    end
+  end
+
   logic [11:0] fetch_location;
   assign fetch_location = bit_reverse(fetch_bin);
   assign bin_read = (state == PREFETCH) || (state == BINS);
@@ -299,18 +415,18 @@ module rb_unit (
   assign bin_address = fetch_location[11:1];
 
   always_ff @(posedge clk) begin
+    state <= state_next;
+    sweep <= sweep_next;
+    step_index <= step_index_next;
+    bin_step_index <= bin_step_index_next;
+    issue_parity <= issue_parity_next;
     if (reset) begin
-      state <= IDLE;
       second_pass <= 1'b0;
       follow <= AFTER_GAIN_BINS;
-      sweep <= SWEEP_GAIN;
       sweep_imag <= 1'b0;
-      step_index <= '0;
-      bin_step_index <= '0;
       bins_left <= '0;
       fetch_bin <= FIRST_BIN;
       issue_bin <= FIRST_BIN;
-      issue_parity <= ^FIRST_BIN;
       prefetch_count <= '0;
       rb <= '0;
       divider_start <= 1'b0;
@@ -327,11 +443,9 @@ module rb_unit (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= PREFETCH;
             second_pass <= 1'b0;
             fetch_bin <= FIRST_BIN;
             issue_bin <= FIRST_BIN;
-            issue_parity <= ^FIRST_BIN;
             bins_left <= GAIN_BINS;
             prefetch_count <= '0;
             rb <= '0;
@@ -340,41 +454,25 @@ module rb_unit (
 
         PREFETCH: begin
           prefetch_count <= prefetch_count + 2'd1;
-          if (prefetch_count == 2'd1) begin
-            state <= BINS;
-            bin_step_index <= '0;
-          end
         end
 
         BINS: begin
           if (ops_per_bin_last) begin
-            bin_step_index <= '0;
             issue_bin <= issue_bin + 12'd1;
-            issue_parity <= ^(issue_bin + 12'd1);
             bins_left <= bins_left - 12'd1;
             if (bins_left == 12'd1) begin
-              state <= DRAIN;
               if (second_pass) begin
                 follow <= AFTER_BINS;
               end else begin
                 follow <= AFTER_GAIN_BINS;
               end
             end
-          end else begin
-            bin_step_index <= bin_step_index + 3'd1;
           end
         end
 
         SWEEP: begin
-          if (sweep_last) begin
-            step_index <= '0;
-            if (sweep == SWEEP_ERROR && !sweep_imag) begin
-              sweep_imag <= 1'b1;
-            end else begin
-              state <= DRAIN;
-            end
-          end else begin
-            step_index <= step_index + 5'd1;
+          if (sweep_last && sweep == SWEEP_ERROR && !sweep_imag) begin
+            sweep_imag <= 1'b1;
           end
         end
 
@@ -382,37 +480,24 @@ module rb_unit (
           if (tag_valid == '0) begin
             case (follow)
               AFTER_GAIN_BINS: begin
-                state <= SWEEP;
-                sweep <= SWEEP_GAIN;
                 sweep_imag <= 1'b0;
-                step_index <= '0;
                 follow <= AFTER_GAIN_NUMERATOR;
               end
               AFTER_GAIN_NUMERATOR: begin
-                state <= GAIN_DIVIDE;
                 divider_start <= 1'b1;
                 divide_kind <= DIVIDE_GAIN;
               end
-              AFTER_BINS: begin
-                state <= WAIT_DIVIDER;
-              end
-              AFTER_GRAM: begin
-                state <= WAIT_RESULT;
-              end
-              AFTER_ERROR: begin
-                state <= WAIT_DIVIDER;
+              // only the state moves on
+              AFTER_BINS, AFTER_GRAM, AFTER_ERROR: begin
               end
               default: begin
                 divider_start <= 1'b1;
                 divide_kind <= DIVIDE_LINEAR;
                 linear_rb <= rb;
-                if (rb == LAST_RB) begin
-                  state <= FINISH;
-                end else begin
+                if (rb != LAST_RB) begin
                   rb <= rb + 9'd1;
                   bins_left <= 12'd12;
                   prefetch_count <= '0;
-                  state <= PREFETCH;
                 end
               end
             endcase
@@ -422,33 +507,24 @@ module rb_unit (
         GAIN_DIVIDE: begin
           if (divider_done) begin
             if (!sweep_imag) begin
-              state <= SWEEP;
-              sweep <= SWEEP_GAIN;
               sweep_imag <= 1'b1;
-              step_index <= '0;
               follow <= AFTER_GAIN_NUMERATOR;
             end else begin
               second_pass <= 1'b1;
               fetch_bin <= FIRST_BIN;
               issue_bin <= FIRST_BIN;
-              issue_parity <= ^FIRST_BIN;
               bins_left <= 12'd12;
               prefetch_count <= '0;
-              state <= PREFETCH;
             end
           end
         end
 
         WAIT_DIVIDER: begin
           if (!divider_busy && !divider_start) begin
-            state <= SWEEP;
-            step_index <= '0;
             sweep_imag <= 1'b0;
             if (follow == AFTER_BINS) begin
-              sweep <= SWEEP_GRAM;
               follow <= AFTER_GRAM;
             end else begin
-              sweep <= SWEEP_SQUARE;
               follow <= AFTER_SQUARE;
             end
           end
@@ -458,49 +534,22 @@ module rb_unit (
           if (!result_valid) begin
             divider_start <= 1'b1;
             divide_kind <= DIVIDE_NONLINEAR;
-            state <= SWEEP;
-            sweep <= SWEEP_ERROR;
             sweep_imag <= 1'b0;
-            step_index <= '0;
             follow <= AFTER_ERROR;
           end
         end
 
         FINISH: begin
           if (!divider_busy && !divider_start && !linear_pending && !result_valid) begin
-            state <= IDLE;
             done <= 1'b1;
           end
         end
 
         default: begin
-          state <= IDLE;
         end
       endcase
     end
   end
-
-  // carry-select add in four 13-bit segments, each formed for both carries, to keep the carry
-  // chain short; the and-or picks stop synthesis from folding a segment pair back into one adder
-  function automatic logic [49:0] select_sum(logic [49:0] a, logic [49:0] b, logic carry_in);
-    logic [51:0] wide_a;
-    logic [51:0] wide_b;
-    logic [51:0] result;
-    logic        carry;
-    wide_a = {2'b00, a};
-    wide_b = {2'b00, b};
-    carry = carry_in;
-    for (int segment = 0; segment < 4; segment++) begin
-      logic [13:0] plain;
-      logic [13:0] carried;
-      plain = {1'b0, wide_a[13*segment +: 13]} + {1'b0, wide_b[13*segment +: 13]};
-      // a - ~b is a + b + 1 in one adder
-      carried = {1'b0, wide_a[13*segment +: 13]} - ~{1'b0, wide_b[13*segment +: 13]};
-      result[13*segment +: 13] = ({13{!carry}} & plain[12:0]) | ({13{carry}} & carried[12:0]);
-      carry = (!carry && plain[13]) || (carry && carried[13]);
-    end
-    return result[49:0];
-  endfunction
 
   // operand select
   function automatic logic signed [16:0] chunk(logic [49:0] value, logic [1:0] index, logic four_chunks);
@@ -514,11 +563,25 @@ module rb_unit (
 
   logic [38:0] bin_x_word;
   logic [38:0] bin_y_word;
-  logic        issue_odd_bank;
 
-  assign issue_odd_bank = issue_parity;
-  assign bin_x_word = issue_odd_bank ? reference_odd_word : reference_even_word;
-  assign bin_y_word = issue_odd_bank ? feedback_odd_word : feedback_even_word;
+  // The bank parity has a copy for each half of each word's select, loaded from its next
+  // value, so that no buffer tree stands between a register and the selects of its 19 bits:
+  // through one register and its buffers, the select to the twiddle difference was a path
+  // that held the core clock tree's skew (run 23's record). The keep attribute stops
+  // synthesis from merging the copies.
+  logic issue_odd_bank [4];
+
+  for (genvar copy = 0; copy < 4; copy++) begin : bank_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      issue_odd_bank[copy] <= issue_parity_next;
+    end
+  end
+
+  assign bin_x_word = {issue_odd_bank[0] ? reference_odd_word[38:20] : reference_even_word[38:20],
+                       issue_odd_bank[1] ? reference_odd_word[19:0] : reference_even_word[19:0]};
+  assign bin_y_word = {issue_odd_bank[2] ? feedback_odd_word[38:20] : feedback_even_word[38:20],
+                       issue_odd_bank[3] ? feedback_odd_word[19:0] : feedback_even_word[19:0]};
 
   logic four_chunks;
   assign four_chunks = (sweep == SWEEP_GAIN);
