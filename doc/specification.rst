@@ -334,12 +334,14 @@ SRAM pins are all on one edge (M4), and the SRAMs obstruct M1 to M4 only. Halos 
 
 The core clock tree is a trunk from the north pin that reaches the west synchronizers, the SRAM clock pins and the east port registers within 350 ps of insertion delay and 80 ps of skew. Port registers on both edges are clocked within 30 ps of the tree's mean arrival, because the port budgets count from that mean. Each lane tree is local to its slice.
 
+Both clock figures are taken on extracted parasitics over every sink of the clock, SRAM clock pins included. Insertion delay is the latest arrival at the slow corner with the late derate. Skew is the latest less the earliest arrival within one timing view at one corner: the late arrivals at the slow corner, and the early arrivals at the fast corner. The 5% OCV between two sinks is not counted in skew, because every setup and hold check applies it to the two clock paths and credits back the common part (common path pessimism removal). The figure that takes the latest late arrival against the earliest early arrival counts the derates on the common trunk as well, about 26 ps on run 20c's tree. ``scripts/clock_report.tcl`` prints it beside the skew and does not judge it.
+
 Core clock tree
 ---------------
 
 The trunk is an H-tree over the core, built by the clock stage (``flow/cts.tcl``) from the floorplan. A root buffer stands below the north pin and drives a centre buffer at the middle of the core, which drives one buffer for each half (west and east). Each half drives two column buffers, at 1/8, 3/8, 5/8 and 7/8 of the core width, and each column drives a north and a south tap. The trunk nets carry a non-default rule of twice the width and spacing on M5 to M7. Every register of the core clock hangs on the tap nearest to it, and the tap buffer stands at the centre of its registers. The tree builder makes only the leaf trees below the taps.
 
-No register sits behind two clock gates in series. Each gate is copied for every tap region that holds at least 16 of its registers, and a region's share of more than 160 registers is cut into strips with a copy each. Each copy stands at the centre of its registers and gets its own leaf tree. The gates of one tap region hang on taps of gates, twelve gate clock pins to a tap, grouped by the depth of their leaf trees. A gate and its leaf tree take the place of a tap buffer and its leaf tree, so a tap of gates starts on its column's net, one level ahead of the register taps, and moves to its half's net or to a feed buffer on the centre's net where its leaf trees are deeper. Tap and gate sizes are then tuned to the median arrival of the register taps. Each SRAM clock pin gets a copy of the leaf buffer of its nearest register, beside the pin and at the registers' depth, and port registers more than 25 ps from the mean are moved to another leaf of their branch or given a delay buffer.
+No register sits behind two clock gates in series. Each gate is copied for every tap region that holds at least 16 of its registers. A smaller share joins the nearest share that has a copy, so that no copy's registers stretch across the core (in run 24 nine spectral registers at the east edge joined a share 150 um to the west, and its leaf tree took a fifth level). Each copy stands at the centre of its registers and gets its own leaf tree. The gates of one tap region hang on taps of gates, twelve gate clock pins to a tap. The gates of one tap have leaf trees of one depth, parted by register count (up to 100, 101 to 400, and more, for two, three and four levels), because the tap is tuned as a whole. A gate and its leaf tree take the place of a tap buffer and its leaf tree, so a tap of gates starts on its column's net, one level ahead of the register taps, and moves to its half's net or to a feed buffer on the centre's net where its leaf trees are deeper. Tap and gate sizes are then tuned to the median arrival of the register taps. Each SRAM clock pin gets a copy of the leaf buffer of the nearest register on its own clock net (the gate or tree that synthesis gave it), beside the pin and at the registers' depth, and port registers more than 25 ps from the mean are moved to another leaf of their branch or given a delay buffer.
 
 The budget below is for one register tap at the slow corner, as measured at the clock stage of run 17b with placement estimates of the wires (set at M5's resistance). The centre and half levels each drive 70 to 90 um of trunk, which costs about 50 ps a level.
 
@@ -375,7 +377,11 @@ The budget below is for one register tap at the slow corner, as measured at the 
      - about 70
      - 275
 
-A gate's path has the same length when it hangs one level ahead: the tap of gates and the gate (about 45 and 15 to 30 ps) stand for the column and tap buffers, and a leaf tree of two or three levels follows. The budget adds up to about 275 ps for the median register, against a design aim of about 320 ps of insertion and 70 ps of skew that would keep margin under the limits of 350 ps and 80 ps. Run 17b did not meet it: deep leaf trees under the largest gates arrived up to 80 ps after the median, early port registers got delay buffers of up to 56 ps, and the clock stage read 408.5 ps of insertion and 213.1 ps of skew at the slow corner with its early and late derates (see the run record). Every tap more than 8 ps off the median costs hold buffers on the paths between it and its neighbours, and the fast corner's hold repair at the clock stage closed at +5.7 ps.
+A gate's path has the same length when it hangs one level ahead: the tap of gates and the gate (about 45 and 15 to 30 ps) stand for the column and tap buffers, and a leaf tree of two or three levels follows. A gate with a leaf tree of four levels is one level deeper and hangs one rung higher. The budget adds up to about 275 ps for the median register with placement estimates, and the routed tree arrives 20 to 30 ps later (run 24: register taps from 255 to 274 ps before the ECO, as the mean of early and late arrival).
+
+The design aim is about 335 ps of insertion and 65 ps of skew at the slow corner, judged with the clock report at the clock stage and after global route at both corners before detailed routing starts. The late arrivals at the slow corner run about 1.07 times the mean of early and late arrival (run 25's clock stage: 341.4 ps late at the sink whose mean is 318.6 ps), so the aim is a latest sink near 313 ps and every sink within about 60 ps of it, as the mean of early and late arrival. Every tap more than 8 ps off the median costs hold buffers on the paths between it and its neighbours.
+
+After detailed routing the ECO stage mends the early residue on the extracted routes. A branch whose latest sink lies more than 40 ps (35 ps at the fast corner) below the tree's latest sink gets a chain of BUFx2 pads in front of it, as many as fit below that bound, and a sink that stays more than 20 ps below it gets a chain of its own. A pad is put only where the setup slack of the paths that start below it keeps 10 ps after it, and no branch is raised past 320 ps at the slow corner. A gate whose leaf tree still reaches past 320 ps drives its first buffer's loads itself. Run 17b (clock stage 408.5 ps of insertion and 213.1 ps of skew with the cross-view measure) and runs 20c to 24 (run records) show why the balance is built at the clock stage and not by pads: pads that build it move thousands of sinks and leave the router with markers.
 
 Timing budget
 -------------
@@ -389,4 +395,12 @@ RTL freeze
 
 The RTL is frozen at its state in commit ``baa37ef`` with ``MAC_COLUMNS`` at 1. At 53% utilization it gives a die of 291.87 x 189.81 um (core 282.80 x 180.63 um), with 9,838 um\ :sup:`2` of cells at scan size and 17,231 um\ :sup:`2` of macros. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and the run record that gives the reason names it.
 
-From run 17 the core clock tree is the designed trunk above, and the RTL has one clock gate per gated group (the halfband gates take the ungated clock) and the reference phase rule of review case A1. Its skew still misses the 80 ps target (insertion meets 350 ps since run 20); the project's README lists the figures. Skew here is the latest sink's late arrival less the earliest sink's early arrival, both with the derates, so the derates alone take about 50 ps at 330 ps of insertion and the sinks must lie within about 35 ps of each other. Run 21 padded every early branch toward the latest sink and left the rb unit's step index flops and their leaves about 70 ps early, since their paths rely on the tree's skew. With every sink moved within the limit (``make clock-whatif``), only three register groups of the spectral unit fail on run 20c: the rb unit's bank parity and step index, and the transform's word select. Run 24 registered the step, decoded from the sequencer's next values, gave the bank parity a copy for each half of each word's select, and built the transform's data differences as carry-select adders; with those, no path of the core clock needs the skew, but that run's clock stage gave the spectral unit's main gate five levels and the insertion missed, so the change waits for a tree that keeps that gate at four levels (run 23's record).
+From run 17 the core clock tree is the designed trunk above, and the RTL has one clock gate per gated group (the halfband gates take the ungated clock) and the reference phase rule of review case A1.
+
+After run 20c the RTL was changed at three register groups of the spectral unit, because the clock what-if (``make clock-whatif``) showed that with every core sink moved to within the skew limit of the latest, 19 endpoints of run 20c fail setup, all starting at these groups. Each change keeps the function cycle for cycle:
+
+* The RB unit's step (operand selects and table entries of its two passes) is a register, loaded from a decode of the sequencer's next state, sweep, step index and bin step index, where it was decoded from their current values in the same cycle as its use. The sequencer's registers load the same next values.
+* The RB unit's bank parity (which of the two bin words is the odd bank) has four copies, one for each half of each bin word's select, each loaded from the parity's next value and kept apart in synthesis.
+* The transform's data differences use the carry-select adder of the RB unit (``wear_evm_pkg::select_sum``), where synthesis had built a ripple of majority gates behind the word select.
+
+With this RTL no path of the core clock needs the skew of the tree (run 24's record).

@@ -97,14 +97,46 @@ foreach inst [$block getInsts] {
     }
   }
   set ranked [lsort -integer -decreasing -index 1 [lmap key [dict keys $shares] {list $key [llength [dict get $shares $key]]}]]
-  set kept [dict get $shares [lindex $ranked 0 0]]
+  if {[[[$inst findITerm CLK] getNet] getName] ne "core_clk"} {
+    set ranked [list [list [lindex $ranked 0 0] [llength [net_loads $gated]]]]
+    dict set shares [lindex $ranked 0 0] [net_loads $gated]
+  }
+
+  # A share too small for a copy joins the nearest share that gets one, not
+  # the largest: nine spectral registers at the east edge joined a share
+  # 150 um away in run 24, and its leaf tree took one level more. A small
+  # share that no such share lies within a column's pitch of gets a copy of
+  # its own (four basis registers 110 um from their nearest share arrived
+  # 36 ps after it in run 25's first clock stage).
+  set whole [list [lindex $ranked 0 0]]
   foreach item [lrange $ranked 1 end] {
-    set loads [dict get $shares [lindex $item 0]]
-    if {[llength $loads] < $clone_min_registers || [[[$inst findITerm CLK] getNet] getName] ne "core_clk"} {
-      set kept [concat $kept $loads]
+    if {[lindex $item 1] >= $clone_min_registers} {
+      lappend whole [lindex $item 0]
+    }
+  }
+  set reach [expr {$core_dx / $trunk_columns}]
+  foreach item $ranked {
+    set key [lindex $item 0]
+    if {$key in $whole} {
       continue
     }
-    set name [$inst getName]_[string map {" " _} [lindex $item 0]]
+    lassign [centroid [dict get $shares $key]] x y
+    lassign [lindex [lsort -real -index 1 [lmap other $whole {
+      lassign [centroid [dict get $shares $other]] ox oy
+      list $other [expr {abs($ox - $x) + abs($oy - $y)}]
+    }]] 0] nearest distance
+    if {$distance > $reach} {
+      puts [format "clock gates: %s keeps %d registers %.0f um from its nearest share on a copy of its own" \
+        [$inst getName] [llength [dict get $shares $key]] [expr {$distance / 1000.0}]]
+      lappend whole $key
+      continue
+    }
+    dict set shares $nearest [concat [dict get $shares $nearest] [dict get $shares $key]]
+  }
+  set kept [dict get $shares [lindex $whole 0]]
+  foreach key [lrange $whole 1 end] {
+    set loads [dict get $shares $key]
+    set name [$inst getName]_[string map {" " _} $key]
     set clone [odb::dbInst_create $block [$inst getMaster] $name]
     set net [odb::dbNet_create $block ${name}_gclk]
     $net setSigType CLOCK
@@ -242,17 +274,22 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf [lindex $leaf_buf
 # ladders of the gates' taps
 # A tap of gates that stays more than a level's delay off the target below
 # moves from its column's net to its side's net, and then to a feed buffer of
-# its side on the centre's net, one level ahead of the side. The feed buffers
-# stand at the centre of the gate taps that they drive, and the centre net
-# carries one pin for each.
+# its column on the centre's net, one level ahead of the side. The feed
+# buffers stand at the centre of the gate taps that they drive, and the
+# centre net carries one pin for each. One feed for each side drove eleven
+# taps over 71 x 122 um in run 25's first clock stage and came out 13 ps
+# after its side buffer.
 set ladders [dict create]
-foreach side {west east} {
-  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clock_feed_$side]
+for {set column 0} {$column < $trunk_columns} {incr column} {
+  if {[$block findInst clock_column_$column] eq "NULL"} {
+    continue
+  }
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clock_feed_$column]
   [$feed findITerm A] connect [[$centre findITerm Y] getNet]
-  set feed_net [odb::dbNet_create $block clock_feed_${side}_net]
+  set feed_net [odb::dbNet_create $block clock_feed_${column}_net]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
-  $feed setLocation {*}[[$block findInst clock_side_$side] getLocation]
+  $feed setLocation {*}[[$block findInst clock_column_$column] getLocation]
   $feed setPlacementStatus PLACED
 }
 foreach tap $taps {
@@ -260,7 +297,7 @@ foreach tap $taps {
     set column [lindex [split [$tap getName] _] 2]
     set side [expr {$column < $trunk_columns / 2 ? "west" : "east"}]
     dict set ladders [$tap getName] [list [list [[[$block findInst clock_column_$column] findITerm Y] getNet] \
-      [[[$block findInst clock_side_$side] findITerm Y] getNet] [$block findNet clock_feed_${side}_net]] 0]
+      [[[$block findInst clock_side_$side] findITerm Y] getNet] [$block findNet clock_feed_${column}_net]] 0]
   }
 }
 
@@ -339,11 +376,11 @@ for {set round 1} {$round <= $tree_tuning_rounds} {incr round} {
       incr changed
     }
   }
-  foreach side {west east} {
-    set loads [net_loads [$block findNet clock_feed_${side}_net]]
+  foreach feed_net [lmap net [$block getNets] {expr {[string match clock_feed_*_net [$net getName]] ? $net : [continue]}}] {
+    set loads [net_loads $feed_net]
     if {[llength $loads]} {
       lassign [centroid $loads] x y
-      [$block findInst clock_feed_$side] setLocation [expr {int($x)}] [expr {int($y)}]
+      [$feed_net getFirstDriverInst] setLocation [expr {int($x)}] [expr {int($y)}]
     }
   }
   puts [format "tree tuning %d: target %.1f ps, taps %.1f to %+.1f ps off it, %d changes" $round $target $early $late $changed]
@@ -351,10 +388,10 @@ for {set round 1} {$round <= $tree_tuning_rounds} {incr round} {
     break
   }
 }
-foreach side {west east} {
-  if {![llength [net_loads [$block findNet clock_feed_${side}_net]]]} {
-    odb::dbInst_destroy [$block findInst clock_feed_$side]
-    odb::dbNet_destroy [$block findNet clock_feed_${side}_net]
+foreach feed_net [lmap net [$block getNets] {expr {[string match clock_feed_*_net [$net getName]] ? $net : [continue]}}] {
+  if {![llength [net_loads $feed_net]]} {
+    odb::dbInst_destroy [$feed_net getFirstDriverInst]
+    odb::dbNet_destroy $feed_net
   }
 }
 detailed_placement

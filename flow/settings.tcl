@@ -58,17 +58,20 @@ set tree_tolerance_ps 8.0
 set tree_level_ps 25.0
 # a gate's registers near another tap get a copy of the gate from this many
 set clone_min_registers 16
-# registers of one gate's copy at most; cutting shares at 160 (run 18) gave
-# 418.0 ps of insertion and 194.3 ps of skew with 3,734 hold buffers, against
-# 408.5, 213.1 and 1,005 uncut (run 17b), so shares stay whole
-set gate_share_max 100000
+# registers of one gate's copy at most, so that no copy needs a leaf tree of
+# four levels, which no rung of the ladder brings level with the register
+# taps (run 25's first clock stage: the spectral unit's share of 1,052
+# registers 25 ps after the median from the highest rung); cutting at 160
+# (run 18) gave 3,734 hold buffers against 1,005 uncut (run 17b)
+set gate_share_max 400
 # a gate with no more registers than this drives them with no tree below it
 # (an entry of the reference buffer, 33 flops spread over its region, gave 151 ps
 # of slew at the slow corner driven directly)
 set gate_direct_limit 8
 # clock pins of gates on one tap of gates (six in run 18, no better)
 set gate_tap_fanout 12
-# register counts that part gates by the depth of their leaf trees; one class,
-# as in run 17b (run 18 parted them at 64 and 256)
-set gate_tree_classes {100000 100000}
+# register counts that part gates by the depth of their leaf trees (two, three
+# or four levels); one tap of run 24 carried gates of 30 and 1,062 registers,
+# laddered for the deep one, and spread 212 to 338 ps
+set gate_tree_classes {100 400}
 set tree_tuning_rounds 8
