@@ -17,25 +17,31 @@ set clock_pad_guard_ps {3.0 2.0}
 # BUFx16f, 16.9 ps in front of a flop), so a branch's chain keeps this
 # guard instead.
 set clock_pad_branch_guard_ps {6.0 4.0}
+# Pads raise a branch only to this far below the tree's latest sink at each
+# corner, so that they mend the early sinks and leave the rest of the tree as
+# the clock stage built it. The late arrivals at the slow corner run about
+# 1.07 times the mean arrival, so a skew of 65 ps there is a spread of about
+# 60 ps in the mean, and the reach keeps 20 ps of that for pads that come out
+# late (run 23: up to 20 ps over their estimate).
+set clock_pad_reach_ps {40.0 35.0}
 # A sink gets a chain of its own only when it would still lie this far
 # below the padded arrival, so that chains stay at the sinks that would
 # break the skew limit: run 23 put 1,673 chains in front of single flops,
-# and the router then left 889 markers. With the late and early derates
-# (1.083 and 0.924 of the mean arrival on run 20c), sinks from 26 ps below
-# a latest arrival of 320 ps keep the skew within 80 ps.
-set clock_pad_sink_window_ps 26.0
+# and the router then left 889 markers.
+set clock_pad_sink_window_ps 20.0
 # and no branch passes this arrival at the slow corner, whatever the latest
 # sink: with the late derate the insertion then stays under 350 ps, where
 # run 23's second round, padding to a latest sink that its first round had
 # moved up by 6 ps, would carry the tree over it
 set clock_pad_ceiling_ps 320.0
 
-# branches of a clock tree padded to its latest sink
+# early branches of a clock tree padded toward its latest sink
 # Every buffer, inverter or gate of the tree whose latest sink arrives at
-# least a pad's delay (and the guard) before the tree's latest sink, or the
-# ceiling where that is lower, at both corners, gets a chain of pad buffers
-# in front of its input: as many as its gap holds at both corners, so that no
-# branch passes the latest sink and the insertion stays where it was. The tree is walked from the root, and a branch's gap
+# least a pad's delay (and the guard) before the padded arrival (the tree's
+# latest sink less the reach, or the ceiling where that is lower) at both
+# corners gets a chain of pad buffers in front of its input: as many as its
+# gap holds at both corners, so that no branch passes the padded arrival and
+# the insertion stays where it was. The tree is walked from the root, and a branch's gap
 # counts the pads already put above it, so that delay goes as high in the
 # tree as it serves every sink below. Arrivals are the mean of the early and
 # late arrival, srams included, on the parasitics that the caller has read.
@@ -57,7 +63,7 @@ set clock_pad_ceiling_ps 320.0
 # extracted parasitics dropped its wire to the moved pin, so the caller
 # renames the pin in the extracted parasitics (repin_spef). Returns the pads'
 # own nets and the moved pins, {old_instance old_pin new_instance new_pin}.
-proc pad_early_branches {clock buffer delays margin_ps guards branch_guards ceiling_ps sink_window_ps} {
+proc pad_early_branches {clock buffer delays margin_ps guards branch_guards ceiling_ps reach_ps sink_window_ps} {
   set block [ord::get_db_block]
   set root_net [[$block findBTerm $clock] getNet]
   set corners {slow fast}
@@ -126,6 +132,7 @@ proc pad_early_branches {clock buffer delays margin_ps guards branch_guards ceil
     lappend limits [tcl::mathfunc::max {*}[lmap name $roots {lindex [dict get $nodes $name] 2 $index}]]
   }
   set latest_sinks $limits
+  set limits [lmap limit $limits reach $reach_ps {expr {$limit - $reach}}]
   lset limits 0 [expr {min([lindex $limits 0], $ceiling_ps)}]
 
   # nets that lead to the latest sink at either corner

@@ -77,12 +77,11 @@ source $flow_dir/clock_balance.tcl
 set clock_touched [move_slow_clock_drivers 250.0 10.0]
 lappend clock_touched {*}[sram_clock_leaves 15.0]
 
-# core clock branches padded toward the tree's latest sink
-# The designed tree leaves its sinks spread over 135 ps at the slow corner
-# (run 20c, routed: gates' leaf trees at 280 to 322 ps, register taps at 203
-# to 271 ps, small gates' copies from 187 ps), 176 ps of skew with the early
-# and late derates, against 80 ps. Pads go in front of every early branch
-# (flow/clock_pad.tcl); the extracted parasitics are read again with the pads
+# early core clock branches padded toward the tree's latest sink
+# The routed tree leaves a few branches early (run 24 before its ECO: 106
+# sinks from 210 to 220 ps at the slow corner, against a latest register tap
+# of 274 ps). Pads go in front of each branch that lies more than the reach
+# below the latest sink (flow/clock_pad.tcl); the extracted parasitics are read again with the pads
 # in the places of the pins that they drive, and the pads' own nets estimated.
 # The last round pads again on the first round's routes. A gate whose tree
 # reaches past the ceiling first drives its first buffer's loads itself
@@ -100,7 +99,7 @@ if {[llength $bypass_moves]} {
   }
   estimate_edited_nets [concat $scan_touched $clock_touched]
 }
-lassign [pad_early_branches core_clk $clock_pad_buffer $clock_pad_delay_ps $clock_pad_setup_margin_ps $clock_pad_guard_ps $clock_pad_branch_guard_ps $clock_pad_ceiling_ps $clock_pad_sink_window_ps] pad_nets pad_moves
+lassign [pad_early_branches core_clk $clock_pad_buffer $clock_pad_delay_ps $clock_pad_setup_margin_ps $clock_pad_guard_ps $clock_pad_branch_guard_ps $clock_pad_ceiling_ps $clock_pad_reach_ps $clock_pad_sink_window_ps] pad_nets pad_moves
 lappend clock_touched {*}$pad_nets
 if {[llength $pad_moves]} {
   set padded_spef [file rootname $::env(FLOW_OUTPUT)]_padded.spef
