@@ -122,7 +122,7 @@ The SoC's clock tree must allow for the block's own tree. Its registers that exc
 
 The clock report (``scripts/clock_report.tcl``, extracted parasitics) gives the core tree's latest sink 348.7 ps after the pin at the slow corner and 263.6 ps at the fast corner, with 176.1 ps and 144.1 ps of skew, against the specification's 350 ps and 80 ps: insertion meets its limit and skew does not. The lane trees reach their latest sinks within 149.9 ps with at most 43.6 ps of skew.
 
-Timed with the Liberty model, the block needs no conversion of budgets, because the model's arcs are referred to its clock pins. The model is, however, optimistic in two ways that the SoC must cover (see Model against the routed block).
+Timed with the Liberty model, the block needs no conversion of budgets, because the model's arcs are referred to its clock pins. The model already carries the functional mode's derates, so the SoC must not derate its arcs again (see Views).
 
 Reference stream
 ----------------
@@ -183,9 +183,9 @@ Views
      - ``write_abstract_lef -bloat_occupied_layers``, before extraction
      - read by OpenROAD with the technology, cell and SRAM LEFs and linked with the netlist: 520 signal pins each on its edge and layer at the pin table's position, directions as the netlist's ports, VDD and VSS as full-height M7 straps only
    * - Liberty
-     - ``wear_evm_slow.lib``, ``wear_evm_fast.lib``
-     - ``write_timing_model`` on the extracted parasitics of the same session, from the functional SDC without its board driver and output load, at the kit's SS and FF corners
-     - read by OpenSTA with the block in a top of its own, six clocks created, ``report_checks`` at both corners. Every port but ``scan_en`` lies on a timed path, and the pins agree with the pin table. Compared with the routed block below
+     - ``wear_evm_slow.lib`` and ``wear_evm_fast.lib`` (late), ``wear_evm_slow_early.lib`` and ``wear_evm_fast_early.lib`` (early)
+     - ``write_timing_model`` on the extracted parasitics of the same session, from the functional SDC without its board driver and output load, at the kit's SS and FF corners, with the check and output arcs timed again under the functional mode's derates
+     - the late library read by OpenSTA with the block in a top of its own, six clocks created, ``report_checks`` at both corners. Every port but ``scan_en`` lies on a timed path, and the pins agree with the pin table. Late and early libraries together compared with the routed block below
    * - Netlist
      - ``wear_evm.v``
      - ``write_verilog`` without fill, tap and decap cells, 67,577 instances
@@ -205,9 +205,13 @@ Views
 
 The pin table lists each signal pin with its direction, edge, layer and position in um, which is y on the west and east edges and x on the north and south edges, from the die's south-west corner. West and east pins are listed from north to south, and north and south pins from west to east, in the order of the pin stage's lists, which the floorplan check holds on the placed database.
 
-The Liberty model gives each input scalar setup and hold arcs to its clock, each output a clock-to-output table over its load, and each clock pin its tree's earliest and latest arrival. It lists VDD and VSS as plain inputs without power-pin attributes, and it holds no power. ``scan_en`` has no arc, since the functional mode holds it low. The SDC files are for timing the block's flat netlist with its SPEF. They name the block's internal pins and source the installed sign-off command's ``sdc.tcl`` for the mean clock arrival, so they cannot be read at the SoC's level.
+The Liberty model has a late and an early library at each corner, both with the cell ``wear_evm``. Both give each input scalar setup and hold arcs to its clock and each clock pin its tree's earliest and latest arrival. Each output has a clock-to-output table over its load, with the latest arrival in the late library and the earliest in the early one. The check and output arcs carry the functional mode's derates (5% early and late, 10% on the SRAMs), and the clock tree path arcs carry none. The libraries list VDD and VSS as plain inputs without power-pin attributes, and they hold no power. ``scan_en`` has no arc, since the functional mode holds it low.
 
-``make views-check`` runs every check, prints its result line, and fails at the end if any check failed. On run 20c the LEF and netlist check and the Liberty check at both corners passed. The GDS check failed on the four empty SRAM cells, and the model comparison failed at both corners (see Model against the routed block). ``make views-check-demo`` shows each check failing on a bad input: a LEF without the pin ``egr_valid``, a Liberty without the pin ``res_ready``, a GDS without the cell ``fakeram7_128x64``, and the fast model compared as the slow one. It also shows the GDS check passing on a copy whose SRAM cells are drawn from their LEF abstracts. It was not run on run 20c's views.
+The SoC reads the late library for max and the early library for min analysis (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min`` in the same corner). It must set its derates on the model's cell back to 1 for cell delays and checks, for example with ``set_timing_derate -cell_delay`` and ``-cell_check`` of 1.0 on both libraries' ``wear_evm``, because the block's arcs would otherwise be derated twice. Its derates on its own cells and nets stay as they are. A timer that takes one library only gets the late clock-to-output for hold as well, which is optimistic by the spread between the two libraries.
+
+``write_timing_model`` sets every derate aside and writes the late clock-to-output only. Written with the functional mode's derates, with 20% on cell delays and checks and with none, its files were identical. ``flow/views.tcl`` therefore times each arc again in the same session after writing the model. A check arc takes the model's margin plus the change that the derates make to that margin, with every input launched at time 0 by a virtual copy of its clock. An output table is moved onto the block's derated arrival with no load and tilted by a constant slope to meet the derated arrival with 23.04 fF on the pin, which also takes in the wire between the output buffer and the pin. The transition tables are kept as written, because the derates do not change slews. The SDC files are for timing the block's flat netlist with its SPEF. They name the block's internal pins and source the installed sign-off command's ``sdc.tcl`` for the mean clock arrival, so they cannot be read at the SoC's level.
+
+``make views-check`` runs every check, prints its result line, and fails at the end if any check failed. On run 20c the LEF and netlist check and the Liberty check at both corners passed, and the GDS check failed on the four empty SRAM cells. The derated libraries were written again from run 20c's database, and on them the Liberty check and the model comparison passed at both corners (see Model against the routed block). The LEF and netlist check and the GDS check were not run again, because their views did not change. ``make views-check-demo`` shows each check failing on a bad input: a LEF without the pin ``egr_valid``, a Liberty without the pin ``res_ready``, a GDS without the cell ``fakeram7_128x64``, and the fast libraries compared as the slow ones. It also shows the GDS check passing on a copy whose SRAM cells are drawn from their LEF abstracts. On the derated libraries, the Liberty and model parts of the demo were run and failed as intended, the model comparison with 15 of its 16 figures outside the limits (``ref_data[0]`` setup 21.9 ps optimistic). Its LEF and GDS parts were not run.
 
 SRAM layouts
    The kit ships LEF and Liberty for its SRAMs but no layout, so ``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeram7_64x256`` and ``fakeram7_128x64`` are empty cells in the GDS, placed where the netlist has them. The SoC must merge the SRAM layouts by these cell names before its own DRC and LVS. Run 20c's sign-off DRC and LVS passed with the SRAMs taken as black boxes at their LEF pins, the DRC on 114 of the die's 570 windows.
@@ -215,299 +219,191 @@ SRAM layouts
 Model against the routed block
 ------------------------------
 
-Setup, hold and clock-to-output of eight ports were measured in OpenSTA on the Liberty model in its top, and on the routed block with its SPEF, under the same constraints: the clocks at their pins, a delay of 0 at each port, 10 fF on each output, no driver and no uncertainty. Setup and hold are referred to the clock edge at the block's clock pin. Each was measured as the model was written, without derates, and again with the functional mode's derates (5% early and late, 10% on the SRAMs). The tables were written by ``make views-check`` on run 20c's database. Figures are in ps, and a difference is the model's figure less the routed block's. A difference of more than 5 ps fails the comparison, and 16 of the 32 figures fail at the slow corner and 14 at the fast corner.
+Setup, hold and clock-to-output of eight ports were measured in OpenSTA on the Liberty model in its top, and on the routed block with its SPEF, under the same constraints: the clocks at their pins, a delay of 0 at each port, 10 fF on each output, no driver and no uncertainty. Setup and hold are referred to the clock edge at the block's clock pin. Both sides are timed with the functional mode's derates (5% early and late, 10% on the SRAMs). The model is read as the SoC reads it, with the late library for max and the early library for min analysis and the derates on its cell set back to 1.
 
-.. list-table:: Slow corner
+The pessimism of a figure is the model's setup, hold or late clock-to-output less the routed block's, and for the early clock-to-output the routed block's figure less the model's. A negative pessimism means that the model is optimistic. The comparison fails if a figure is optimistic by more than 2 ps or pessimistic by more than 15 ps. The tables below were written by the comparison of ``make views-check`` on the libraries written again from run 20c's database. Figures are in ps.
+
+.. list-table:: Slow corner (run 20c's database)
    :header-rows: 1
 
    * - Port
      - Figure
      - Model
      - Block
-     - Difference
-     - Model, derated
-     - Block, derated
-     - Difference
+     - Pessimism
    * - ``ref_data[0]``
      - setup
-     - -87.4
-     - -87.4
-     - 0.0
-     - -87.4
      - -68.8
-     - -18.6
+     - -68.8
+     - 0.0
    * - ``ref_data[0]``
      - hold
-     - 127.9
-     - 127.9
-     - 0.0
-     - 127.9
      - 145.9
-     - -18.0
+     - 145.9
+     - 0.0
    * - ``mf_strobe``
      - setup
-     - -73.4
-     - -73.4
-     - 0.0
-     - -73.4
      - -55.1
-     - -18.3
+     - -55.1
+     - 0.0
    * - ``mf_strobe``
      - hold
-     - 120.1
-     - 120.1
-     - 0.0
-     - 120.1
      - 139.0
-     - -18.9
+     - 139.0
+     - 0.0
    * - ``res_ready``
      - setup
-     - 143.9
-     - 143.9
-     - 0.0
-     - 143.9
      - 174.5
-     - -30.6
+     - 174.5
+     - 0.0
    * - ``res_ready``
      - hold
-     - 157.0
-     - 157.0
-     - 0.0
-     - 157.0
      - 174.7
-     - -17.7
+     - 174.7
+     - 0.0
    * - ``lane_data0[0]``
      - setup
-     - -54.4
-     - -54.4
-     - 0.0
-     - -54.4
      - -48.3
-     - -6.1
+     - -48.3
+     - 0.0
    * - ``lane_data0[0]``
      - hold
-     - 84.1
-     - 84.1
-     - 0.0
-     - 84.1
      - 90.7
-     - -6.6
+     - 90.7
+     - 0.0
    * - ``egr_valid``
      - clock to output, late
-     - 512.0
-     - 513.1
-     - -1.1
-     - 537.6
+     - 538.5
      - 538.7
-     - -1.1
+     - -0.3
    * - ``egr_valid``
      - clock to output, early
-     - 510.3
-     - 491.1
-     - +19.2
-     - 484.8
+     - 466.5
      - 466.6
-     - +18.2
+     - +0.1
    * - ``egr_fb[0]``
      - clock to output, late
-     - 417.4
-     - 420.3
-     - -2.9
-     - 438.3
+     - 440.5
      - 441.3
-     - -3.0
+     - -0.8
    * - ``egr_fb[0]``
      - clock to output, early
-     - 417.3
-     - 397.4
-     - +19.8
-     - 396.4
+     - 376.8
      - 377.6
-     - +18.9
+     - +0.8
    * - ``res_valid``
      - clock to output, late
-     - 440.8
-     - 443.7
-     - -2.9
-     - 462.8
+     - 464.9
      - 465.8
-     - -3.0
+     - -1.0
    * - ``res_valid``
      - clock to output, early
-     - 440.3
-     - 423.5
-     - +16.8
-     - 418.2
+     - 401.5
      - 402.3
-     - +16.0
+     - +0.8
    * - ``ring_out_valid``
      - clock to output, late
-     - 690.4
-     - 691.1
-     - -0.7
-     - 725.0
+     - 725.6
      - 725.7
-     - -0.7
+     - -0.1
    * - ``ring_out_valid``
      - clock to output, early
-     - 686.7
-     - 659.8
-     - +26.9
-     - 652.3
      - 626.8
-     - +25.6
+     - 626.8
+     - 0.0
 
-.. list-table:: Fast corner
+.. list-table:: Fast corner (run 20c's database)
    :header-rows: 1
 
    * - Port
      - Figure
      - Model
      - Block
-     - Difference
-     - Model, derated
-     - Block, derated
-     - Difference
+     - Pessimism
    * - ``ref_data[0]``
      - setup
-     - -102.4
-     - -102.4
-     - 0.0
-     - -102.4
      - -90.7
-     - -11.7
+     - -90.7
+     - 0.0
    * - ``ref_data[0]``
      - hold
-     - 126.3
-     - 126.3
-     - 0.0
-     - 126.3
      - 138.4
-     - -12.1
+     - 138.4
+     - 0.0
    * - ``mf_strobe``
      - setup
-     - -77.4
-     - -77.4
-     - 0.0
-     - -77.4
      - -65.0
-     - -12.4
+     - -65.0
+     - 0.0
    * - ``mf_strobe``
      - hold
-     - 101.4
-     - 101.4
-     - 0.0
-     - 101.4
      - 114.3
-     - -12.9
+     - 114.3
+     - 0.0
    * - ``res_ready``
      - setup
-     - 57.0
-     - 57.0
-     - -0.0
-     - 57.0
      - 76.3
-     - -19.3
+     - 76.3
+     - 0.0
    * - ``res_ready``
      - hold
-     - 126.4
-     - 126.4
-     - 0.0
-     - 126.4
      - 138.1
-     - -11.7
+     - 138.1
+     - 0.0
    * - ``lane_data0[0]``
      - setup
-     - -44.6
-     - -44.6
-     - 0.0
-     - -44.6
      - -40.5
-     - -4.2
+     - -40.5
+     - 0.0
    * - ``lane_data0[0]``
      - hold
-     - 66.1
-     - 66.1
-     - 0.0
-     - 66.1
      - 70.5
-     - -4.4
+     - 70.5
+     - 0.0
    * - ``egr_valid``
      - clock to output, late
-     - 309.4
-     - 310.4
-     - -1.0
-     - 324.8
+     - 325.6
      - 325.9
-     - -1.1
+     - -0.3
    * - ``egr_valid``
      - clock to output, early
-     - 305.6
-     - 296.3
-     - +9.3
-     - 290.3
+     - 281.3
      - 281.5
-     - +8.9
+     - +0.2
    * - ``egr_fb[0]``
      - clock to output, late
-     - 253.1
-     - 255.6
-     - -2.5
-     - 265.7
+     - 268.1
      - 268.4
-     - -2.7
+     - -0.3
    * - ``egr_fb[0]``
      - clock to output, early
-     - 252.9
-     - 243.5
-     - +9.4
-     - 240.3
+     - 231.2
      - 231.3
-     - +9.0
+     - +0.1
    * - ``res_valid``
      - clock to output, late
-     - 274.9
-     - 277.3
-     - -2.4
-     - 288.6
+     - 290.9
      - 291.2
-     - -2.6
+     - -0.2
    * - ``res_valid``
      - clock to output, early
-     - 274.7
-     - 266.2
-     - +8.5
-     - 260.9
+     - 252.6
      - 252.9
-     - +8.1
+     - +0.2
    * - ``ring_out_valid``
      - clock to output, late
-     - 345.4
-     - 346.0
-     - -0.6
-     - 362.7
+     - 363.2
      - 363.3
-     - -0.6
+     - -0.1
    * - ``ring_out_valid``
      - clock to output, early
-     - 345.3
-     - 333.0
-     - +12.3
-     - 328.1
      - 316.4
-     - +11.7
+     - 316.4
+     - 0.0
 
-As written, the model reproduces setup and hold exactly and the late clock-to-output within 3.0 ps. It misses the routed block in two ways, and the comparison therefore fails at both corners.
+The comparison passes at both corners. Setup and hold agree with the routed block to within 0.05 ps, because each check arc is the written margin moved by the derated timing of the same paths. The late clock-to-output comes out 0.1 ps to 1.0 ps before the routed block's at the slow corner and up to 0.3 ps before it at the fast corner, which is optimistic but within the 2 ps allowed. The early clock-to-output comes out up to 0.8 ps before the routed block's, which is pessimistic. The SoC therefore needs no margin of its own on the block's ports beyond its usual derates on its own side.
 
-Derates
-   The model's setup and hold arcs carry no on-chip variation, because OpenSTA writes the model with the derates set aside, and the SoC's derates do not reach inside a check arc. Under the functional mode's derates the block needs up to 30.6 ps more setup and 18.9 ps more hold at its core ports than the model gives at the slow corner, and up to 19.3 ps and 12.9 ps at the fast corner. At the lane port the shortfall is at most 6.6 ps at the slow corner and 4.4 ps at the fast corner.
-
-Early clock-to-output
-   The model has one clock-to-output table for each output, the late arrival, and a timer uses it for hold as well. The block's early arrival comes 16.0 ps to 26.9 ps sooner at the slow corner and 8.1 ps to 12.3 ps sooner at the fast corner, so hold at the SoC's capturing registers is optimistic by that much.
-
-Until the model is fixed, the SoC must either add these amounts as margins on the block's ports or time the block's ports flat, with the netlist and the SPEF. The late clock-to-output of the model comes out 0.6 ps to 3.0 ps early, most likely because its load axis leaves out the wire between the output buffer and the pin.
-
-The model was first written from the functional SDC with its 10 fF output load in place. OpenSTA kept that load in the parasitics it had reduced for its first timing, so every late clock-to-output came out 14.5 ps to 33.9 ps late at the slow corner. The Liberty files written with run 14 had this fault. The views now take the load off and read the parasitics after the constraints, and run 20c's Liberty files were written that way.
+The model was first written from the functional SDC with its 10 fF output load in place. OpenSTA kept that load in the parasitics it had reduced for its first timing, so every late clock-to-output came out 14.5 ps to 33.9 ps late at the slow corner. The Liberty files written with run 14 had this fault. The views now take the load off and read the parasitics after the constraints, and the derated libraries read them again before the arrivals with the probe load are timed.
 
 What was not checked
 --------------------
@@ -518,5 +414,9 @@ What was not checked
 * Whether the SoC's router reaches the pins and the supply straps, which lie inside the abstract's whole-layer obstructions, was not tried.
 * SRAM timing rests on typical-only models derated by 10%, so every figure that passes through an SRAM is an estimate. The eight ports compared here start or end at port registers, not at SRAMs.
 * The views come from run 20c's database, which passes the sign-off command but is not signed off, because the core clock tree's skew is open.
-* Run 20c's model comparison tables are identical to those of run 20b, the same database before the ECO's last round, which swapped the pins of one cell.
-* ``make views-check-demo`` was not run on run 20c's views.
+* The derated libraries were compared with the routed block at the eight ports above only. Their other arcs rest on the same timing in ``flow/views.tcl`` and were not compared one by one.
+* The derated libraries were written by ``flow/views.tcl`` in sessions that read run 20c's SPEF files rather than extracting them again, and the LEF, netlist, GDS and SPEF were not written again.
+* Only OpenSTA has read the late and early libraries together. Whether the SoC's timer takes such a pair, and sets the derates on the model's cell back to 1, was not tried.
+* Each output table is tilted by one slope, fitted with no load and with 23.04 fF. Loads far above that were not compared with the routed block.
+* The clock tree path arcs carry no derates.
+* The LEF and GDS parts of ``make views-check-demo`` were not run on run 20c's views.

@@ -2,12 +2,14 @@ set views $::env(VIEWS)
 set scene $::env(VIEW_CORNER)
 set check $::env(VIEWS_CHECK)
 set side $::env(VIEW_SIDE)
-set tolerance [expr {[info exists ::env(MODEL_TOLERANCE_PS)] ? $::env(MODEL_TOLERANCE_PS) : 5.0}]
 set library [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$views/wear_evm_$scene.lib"}]
+set early [expr {[info exists ::env(VIEW_LIB_EARLY)] ? $::env(VIEW_LIB_EARLY) : "$views/wear_evm_${scene}_early.lib"}]
 
-# the model in its top, or the routed block with its parasitics
+# the model in its top with its late and early libraries, or the routed block
+# with its parasitics
 if {$side eq "model"} {
-  read_liberty $library
+  read_liberty -max $library
+  read_liberty -min $early
   read_verilog $check/wear_evm_top_$scene.v
   link_design wear_evm_top
 } else {
@@ -55,25 +57,26 @@ proc worst {direction port delay} {
   return [list [sta::time_sta_ui [$end slack]] [sta::time_sta_ui [$end data_arrival_time]]]
 }
 
-proc measure {condition} {
+proc measure {} {
   global inputs outputs
   set figures {}
   foreach {port clock} $inputs {
     set period [get_property [get_clocks $clock] period]
     set setup [expr {$period - [lindex [worst -from $port max] 0]}]
     set hold [expr {-[lindex [worst -from $port min] 0]}]
-    lappend figures [list $port setup $condition $setup] [list $port hold $condition $hold]
+    lappend figures [list $port setup $setup] [list $port hold $hold]
   }
   foreach {port clock} $outputs {
     set late [lindex [worst -to $port max] 1]
     set early [lindex [worst -to $port min] 1]
-    lappend figures [list $port clock_to_output_max $condition $late] [list $port clock_to_output_min $condition $early]
+    lappend figures [list $port clock_to_output_max $late] [list $port clock_to_output_min $early]
   }
   return $figures
 }
 
-# as the model was written, then with the derates of the functional mode
-set figures [measure plain]
+# the functional mode's derates, on both sides
+# The model carries them in its own arcs, so the SoC must set its derates on
+# the model's cell back to 1, as done here, or it would derate them twice.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set rams [get_lib_cells -quiet */fakeram*]
@@ -81,7 +84,17 @@ if {[llength $rams]} {
   set_timing_derate -cell_delay -early 0.90 $rams
   set_timing_derate -cell_delay -late 1.10 $rams
 }
-lappend figures {*}[measure derated]
+if {$side eq "model"} {
+  set model [get_lib_cells */wear_evm]
+  if {[llength $model] != 2} {
+    error "expected the model's late and early cells, found [llength $model]"
+  }
+  foreach type {-cell_delay -cell_check} {
+    set_timing_derate $type -early 1.0 $model
+    set_timing_derate $type -late 1.0 $model
+  }
+}
+set figures [measure]
 
 if {$side eq "model"} {
   set handle [open $check/model_$scene.txt w]
@@ -94,29 +107,43 @@ if {$side eq "model"} {
 }
 
 # flat against model
+# The model may be pessimistic by up to 15 ps and optimistic by up to 2 ps.
+# It is optimistic where setup, hold or the late clock-to-output comes out
+# smaller than the block's, or the early clock-to-output larger.
 set handle [open $check/model_$scene.txt]
 set model {}
 foreach line [split [string trim [read $handle]] \n] {
-  lassign $line port quantity condition value
-  dict set model "$port $quantity $condition" $value
+  lassign $line port quantity value
+  dict set model "$port $quantity" $value
 }
 close $handle
 set handle [open $check/model_vs_flat_$scene.txt w]
-set header [format "%-15s %-19s %-8s %9s %9s %11s" port quantity derates model_ps flat_ps model-flat]
+set header [format "%-15s %-19s %9s %9s %11s  %s" port quantity model_ps flat_ps pessimism direction]
 puts $header
 puts $handle $header
 set findings 0
 foreach row $figures {
-  lassign $row port quantity condition flat
-  set key "$port $quantity $condition"
+  lassign $row port quantity flat
+  set key "$port $quantity"
   if {![dict exists $model $key]} {
     error "no model figure for $key in $check/model_$scene.txt"
   }
   set value [dict get $model $key]
-  set difference [expr {$value - $flat}]
-  set line [format "%-15s %-19s %-8s %9.1f %9.1f %11.1f" $port $quantity $condition $value $flat $difference]
-  if {abs($difference) > $tolerance} {
-    append line "  over $tolerance ps"
+  if {$quantity eq "clock_to_output_min"} {
+    set pessimism [expr {$flat - $value}]
+  } else {
+    set pessimism [expr {$value - $flat}]
+  }
+  if {abs($pessimism) < 0.05} {
+    set direction exact
+  } elseif {$pessimism < 0} {
+    set direction optimistic
+  } else {
+    set direction pessimistic
+  }
+  set line [format "%-15s %-19s %9.1f %9.1f %11.1f  %s" $port $quantity $value $flat $pessimism $direction]
+  if {$pessimism < -2.0 || $pessimism > 15.0} {
+    append line ", outside -2 to 15 ps"
     incr findings
   }
   puts $line
@@ -124,7 +151,7 @@ foreach row $figures {
 }
 close $handle
 if {$findings} {
-  puts "model against flat block, $scene corner: failed, $findings of [llength $figures] figures differ by more than $tolerance ps"
+  puts "model against flat block, $scene corner: failed, $findings of [llength $figures] figures outside -2 to 15 ps"
   exit 1
 }
-puts "model against flat block, $scene corner: passed, [llength $figures] figures within $tolerance ps"
+puts "model against flat block, $scene corner: passed, [llength $figures] figures within -2 to 15 ps"
