@@ -71,12 +71,13 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Everything from a clean checkout to GDS and the views, then the sign-off
-# command and the project's own checks. Each step runs even when one before
-# it failed, and the target fails at the end if any did.
+# command, the project's own checks and the views read back. Each step runs
+# even when one before it failed, and the target fails at the end if any did.
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --record || status=1; \
 	$(MAKE) backend-reports || status=1; \
+	$(MAKE) views-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	exit $$status
