@@ -137,3 +137,53 @@ The changes made during implementation (the ``ref_frame`` and ``ref_symbol`` inp
      - serious
      - One gate per gated group: the halfband gates take the ungated core clock with the decimator's enable ANDed into theirs, so every register clocks in the same cycles.
      - every bench run; clock report at the clock stage
+
+Review of the clock tree change for release 1.1
+-----------------------------------------------
+
+The changed plan (the clock measures, the gate copies and their grouping on taps, the ladder with one feed a column, the ECO's pads and their bounds, and the RTL change at the RB unit's step and bank parity and the transform's data differences) was reviewed from the requirements and the extract of the specification that holds them, by working cases through it. The aim's arithmetic (335 ps and 65 ps against the limits, the pads' reach at both corners, the port registers within 30 ps of the mean after padding) and the timing budget held. Case C2 was worked against the RTL afterwards and holds as the RTL is written; case C3 likewise. The cases below were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan gave each SRAM clock pin a copy of the leaf buffer of its nearest register without saying that the register must share the SRAM's clock. A capture SRAM beside the RB unit's registers (spectral gate) but written by the decimators would lose its writes while the spectral unit is idle.
+     - serious (plan text)
+     - The clock stage takes the nearest register among the loads of the SRAM's own clock net, which is the gate or tree that synthesis gave it, and the specification now says so.
+     - equivalence and the rtl check of the sign-off command on the final database; every bench run on the final netlist
+   * - C2
+     - A registered step, or a parity copy, that loads a decode of the sequencer's next value under a different enable or reset than the sequencer would hold the wrong step through a stall or carry an old step out of a reset.
+     - serious (if so built)
+     - None needed: the sequencer's next values already hold the reset and the hold (``state_next`` and the others default to the current value and go to their reset values under ``reset``), and the sequencer, the step and the four copies all load them on every edge of the same gated clock.
+     - the twelve bench runs with stalls on ``res_ready`` and resets in mid-traffic; each change was seen to fail the bench once when broken (run 24's record)
+   * - C3
+     - Registers behind a closed clock gate would never see a synchronous reset, so a gated sequencer could leave reset in a random state.
+     - serious (if so built)
+     - None needed: every gate's enable contains its unit's synchronized reset (the spectral unit's ``gate_enable`` includes ``reset``), so every gated register sees reset edges.
+     - ``make four-state`` (no control output unknown after reset); the bench's reset runs
+   * - C4
+     - Small shares that join the nearest copy may join one far away (a share of 9 registers 231 um from the only copy), and a copy that spans the core needs a deeper leaf tree, as in run 24.
+     - serious
+     - A share under 16 registers joins the nearest copy only within one column's pitch (70.8 um) of it, and otherwise gets a copy of its own; the clock stage logs each such copy. Shares are cut at 400 registers, so no copy needs four levels.
+     - clock report at the clock stage and after global route, both corners (run 25)
+   * - C5
+     - The budget's claim that a gate's path has the register's length one rung ahead does not add up for deeper leaf trees, and a feed that drives many taps over a wide region is slower than a level.
+     - minor
+     - Gates are grouped on taps by the depth of their leaf trees, no copy has more than 400 registers, and each column has a feed of its own on the centre's net.
+     - clock report at the clock stage (run 25: the latest sinks are register taps, not gates)
+   * - C6
+     - The H-tree's nominal buffer points fall on capture SRAMs or in their halos, so the legalized buffers move and the arms become unequal.
+     - minor
+     - None in the plan: the buffers are legalized before the taps are tuned, and tuning works on the measured arrivals.
+     - clock report at the clock stage
+   * - C7
+     - The pads are bounded by setup slack only; padding a branch by 33 ps takes the same amount off the hold slack of paths that end below it.
+     - minor
+     - The ECO repairs hold after the pads with 5 ps in hand, and sign-off times hold in both modes at both corners.
+     - whole ``signoff run``, timing group
