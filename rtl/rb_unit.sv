@@ -368,7 +368,13 @@ module rb_unit
               AFTER_BINS:           state_next = WAIT_DIVIDER;
               AFTER_GRAM:           state_next = WAIT_RESULT;
               AFTER_ERROR:          state_next = WAIT_DIVIDER;
-              default:              state_next = (rb == LAST_RB) ? FINISH : PREFETCH;
+              default: begin
+                if (rb == LAST_RB) begin
+                  state_next = FINISH;
+                end else begin
+                  state_next = PREFETCH;
+                end
+              end
             endcase
           end
         end
@@ -388,7 +394,11 @@ module rb_unit
           if (!divider_busy && !divider_start) begin
             state_next = SWEEP;
             step_index_next = '0;
-            sweep_next = (follow == AFTER_BINS) ? SWEEP_GRAM : SWEEP_SQUARE;
+            if (follow == AFTER_BINS) begin
+              sweep_next = SWEEP_GRAM;
+            end else begin
+              sweep_next = SWEEP_SQUARE;
+            end
           end
         end
         WAIT_RESULT: begin
