@@ -292,3 +292,59 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 25,900 synthesised
      - 60,192
      - ``23_skew_paths.rst``
+   * - 25
+     - RTL of ``9f140f2`` (run 24's), clock stage and ECO of ``a1a3166``; run 24's databases up to scan stitching
+     - clock stage twice (25a, 25b), global route, detailed route (21 min), both ECO rounds (34 pads); clock report passes (core_clk 300.3 ps insertion, 67.1 ps skew at the slow corner within one view); no sign-off run
+     - +7.5 (ECO's view); -15.1 at 5 at detailed route before the ECO
+     - 0.0
+     - +0.2 (fast), ECO's view
+     - 0
+     - 0
+     - 25,900 synthesised
+     - 60,192
+     - ``25_in_view_skew.rst``
+
+Core clock figures
+------------------
+
+Insertion is the latest late arrival at the slow corner. Skew in view is the latest less the earliest arrival within one view, the late arrivals at the slow corner and the early arrivals at the fast corner, as the specification defines it. Skew across views is the latest late arrival less the earliest early arrival, the measure of the clock report before release 1.1. All figures are from ``scripts/clock_report.tcl`` on the database named, with extracted parasitics on a routed database and placement estimates before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and database
+     - Insertion (ps)
+     - Skew in view, slow / fast (ps)
+     - Skew across views, slow / fast (ps)
+   * - 20c, final
+     - 348.7
+     - 147.8 / 105.4
+     - 176.1 / 144.1
+   * - 24, clock stage
+     - 409.6
+     - 153.6 / 107.8
+     - 188.8 / 153.1
+   * - 24, final
+     - 354.1
+     - 58.4 / 49.9
+     - 99.1 / 91.4
+   * - 25a, clock stage
+     - 376.0
+     - 120.0 / 92.7
+     - 154.7 / 130.0
+   * - 25b, clock stage
+     - 341.4
+     - 91.6 / 65.8
+     - 124.8 / 102.3
+   * - 25b, global route
+     - 344.2
+     - 93.7 / 66.8
+     - 127.0 / 102.4
+   * - 25b, detailed route
+     - 300.1
+     - 84.9 / 59.8
+     - 115.2 / 89.9
+   * - 25b, final
+     - 300.3
+     - 67.1 / 49.8
+     - 99.0 / 79.9
