@@ -18,3 +18,9 @@ Each release is named by its commit. Its figures come from one ``make signoff`` 
      - SIGNOFF PASS, 28 passed; ``--release`` not run
      - core clock report failed (skew 176.1 ps at the slow corner, latest late against earliest early arrival); the timing model optimistic by up to 30.6 ps
      - no
+   * - 1.1
+     - ``2c55bb3``
+     - 27 (``make signoff`` at ``1d58505`` in the clone of run 26, which began empty at ``fab60e6``; stages up to the ECO's last round kept by content key; ``runs/25_in_view_skew.rst``)
+     - SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 29 passed
+     - all pass (core clock 316.8 ps insertion, 71.5 ps skew within one view at the slow corner); ``make views-check`` fails on the GDS's empty SRAM cells only
+     - yes

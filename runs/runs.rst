@@ -303,6 +303,28 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 25,900 synthesised
      - 60,192
      - ``25_in_view_skew.rst``
+   * - 26
+     - ``fab60e6``, ``make signoff`` in a fresh clone, ``build/`` empty
+     - synthesis to GDS and views, whole sign-off run (SIGNOFF FAIL: slack, setup -6.0 ps at 1 endpoint and shift-mode hold -5.7 ps at 1) and the project's checks (clock report passes: core_clk 316.8 ps insertion, 71.5 ps skew at the slow corner)
+     - -6.0 at 1 (sign-off -6.0)
+     - -6.0
+     - +5.3 (fast, functional); shift -5.7 (sign-off)
+     - 0
+     - 0
+     - 10,829
+     - 66,237 with the clock trees and hold buffers
+     - ``25_in_view_skew.rst``
+   * - 27
+     - ``1d58505``, run 26's clone, stages up to the ECO's last round kept by content key
+     - the last ECO stage (26 cells resized, 35 hold buffers, 0 markers), GDS, views, whole sign-off run (SIGNOFF PASS, 28 passed) and the project's checks (all pass; the views check fails on the GDS's empty SRAM cells only)
+     - +8.8 (sign-off +8.8)
+     - 0.0
+     - +5.3 (fast, both modes, sign-off)
+     - 0
+     - 0
+     - 10,833
+     - 66,272 with the clock trees and hold buffers
+     - ``25_in_view_skew.rst``
 
 Core clock figures
 ------------------
@@ -348,3 +370,19 @@ Insertion is the latest late arrival at the slow corner. Skew in view is the lat
      - 300.3
      - 67.1 / 49.8
      - 99.0 / 79.9
+   * - 26, clock stage
+     - 352.9
+     - 84.7 / 58.3
+     - 120.4 / 92.7
+   * - 26, global route
+     - 355.1
+     - 85.3 / 58.9
+     - 121.2 / 93.6
+   * - 26, detailed route
+     - 316.7
+     - 81.1 / 52.6
+     - 112.6 / 83.9
+   * - 26, final
+     - 316.8
+     - 71.5 / 44.5
+     - 105.2 / 75.8
