@@ -42,11 +42,11 @@ Closed:
 
 - specification, interface, integration notes and review table in `doc/`, with the reviews of the changed architecture (cases A1 to A5) and of the clock tree change of release 1.1 (cases C1 to C7);
 - bit-exact reference model and the scenarios it writes (`model/`, `tests/cases/`);
-- RTL of every unit at full size, and a self-checking testbench of twelve runs; release 1.1 takes back the RTL change at the three register groups whose paths needed the core tree's skew (the RB unit's step and bank parity, the transform's data differences), so that no path of the core clock needs it;
+- RTL of every unit at full size, and a self-checking testbench of twelve runs; release 1.1 carries the RTL change of run 24 at the three register groups whose paths needed the core tree's skew (the RB unit's step and bank parity, the transform's data differences), so that no path of the core clock needs it;
 - constraints for `func` and `shift` (`constraints/`);
 - ORFS synthesis that keeps every flop's RTL name, and the team's floorplan (fixed outline), pin, power-grid, tap, scan, placement, clock-tree, global-route, detailed-route, three-stage ECO, GDS and view stages (`flow/`);
 - the core clock tree: skew is judged within one timing view as the specification now defines it; the clock stage copies gates by region with no copy over 400 registers, groups gates on taps by leaf depth and gives each column a feed, so no gate's tree lands after the register taps; the ECO's pads only mend the early residue (9 pads in run 26, against 1,275 in run 24);
-- every check of the sign-off command (SIGNOFF PASS on run 27) and every check of the project's own;
+- every check of the sign-off command (SIGNOFF PASS on run 27, and on `--release`) and every check of the project's own on the specification's targets;
 - the timing model: a late and an early Liberty library at each corner with the functional derates in their check and output arcs; its comparison with the routed block passes at both corners;
 - the hand-off views and their checks (`make views`, `make views-check`, now part of `make signoff`), with the finding below; `make views-check-demo` was run once on run 26's views;
 - both measurements of the hand-off: the pointer spread report (`runs/pointer_spread.txt`) and the release latency at every lane skew and reset, in the RTL and on the final netlist (`runs/latency.txt`).
