@@ -3,11 +3,11 @@ Wear-EVM integration
 
 Wear-EVM is delivered to the front-end SoC as one hard block, ``wear_evm``, of 292.14 x 189.81 um on ASAP7 with eight SRAMs inside it. The SoC places two of them. Each block has its own four lanes, its own strobe and reference input, its own egress and result ports, and a node on the register ring. What the ports carry is given in the Wear-EVM interface document, and the structure behind them in the Wear-EVM specification. This document gives what the SoC needs beyond that to clock, reset, time, supply and place the block, and how its views were made and checked.
 
-Figures come from run 27, the release run of release 1.1, unless the text says otherwise. Run 27 is ``make signoff`` at commit ``2c55bb3``, whose flow is that of commit ``1d58505``, in the clone of run 26. Every stage of run 26 up to the last round of the ECO was kept, matched by its content key, and that round's output was moved from ``final/`` to ``eco_last/``, its new path. A last ECO stage (``flow/eco_fix.tcl``, ``make eco-fix``) then ran on it. It repairs setup by sizing only, with 10 ps in hand, and hold with 5 ps in hand, and it also holds the core inputs from the register nearest the mean of all registers, as the shift mode holds them. It resized 26 cells and added 35 hold buffers, and the router left no markers. The GDS, the views, the whole ``signoff run``, the project's own reports and ``make views-check`` then ran on the result.
+Figures come from run 27, whose database was signed off as release 1.1, unless the text says otherwise. Release 1.1 names commit ``2c55bb3``, but that commit does not rebuild run 27's database. Run 27 kept the stages of run 26 up to the ECO's last round, matched by their content keys, and that round's output was moved by hand from ``final/`` to ``eco_last/``, its new path. Run 28, a fresh clone of ``2c55bb3`` with ``build/`` empty on another machine, ran every stage through the ECO's last round. That round estimated +15.5 ps of setup, but on extracted parasitics its database reads -7.2 ps at ``u_spectral.d_sum[20]`` (run 26: -6.0 ps) and -5.6 ps of hold at the fast corner with the core inputs held as the shift mode holds them. The last ECO stage (``flow/eco_fix.tcl``) then stopped with RSZ-0074 on net ``_011395_``, and the run wrote no GDS, no views and no sign-off report. In run 27 the same last stage ran on run 26's database. It repairs setup by sizing only, with 10 ps in hand, and hold with 5 ps in hand, and it also holds the core inputs from the register nearest the mean of all registers, as the shift mode holds them. It resized 26 cells and added 35 hold buffers, and the router left no markers. The GDS, the views, the whole ``signoff run``, the project's own reports and ``make views-check`` then ran on the result.
 
 Run 26 is ``make signoff`` in a fresh clone of commit ``fab60e6`` with ``build/`` empty, and it is the fresh-clone run that release 1.1 rests on. Every stage ran, from synthesis through the two ECO rounds to the GDS and the views. Its verdict was SIGNOFF FAIL on the slack check alone, with setup 6.0 ps short at the slow corner and hold in the shift mode 5.7 ps short at the fast corner.
 
-The sign-off verdict of run 27 is SIGNOFF PASS, with 28 checks passed and the other six not applicable, so the block is signed off. The verdict of ``signoff run --release`` on the same build is ``SIGNOFF PASS wear_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Setup in the functional mode passes by 8.8 ps at the slow corner (``u_spectral.u_fft.lower_select[3]`` into ``u_spectral.d_sum[20]``). Hold passes by 5.3 ps at the fast corner in both modes (``u_spectral.lower_word[37]`` into the write data of ``u_spectral.u_capture_bank1``). The project's clock report passes, with the core clock tree within the specification's limits for insertion and skew (see Port timing). Its reports of pointer spread, SLVT share and shift exceptions, the scan shift check on all 16 chains and the four-state reset check pass as well. ``make views-check`` fails on the empty SRAM cells of the GDS alone (see Views), so ``make signoff`` ends with an error.
+The sign-off verdict of run 27 is SIGNOFF PASS, with 28 checks passed and the other six not applicable, so run 27's database is signed off. The verdict of ``signoff run --release`` on the same build is ``SIGNOFF PASS wear_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Setup in the functional mode passes by 8.8 ps at the slow corner (``u_spectral.u_fft.lower_select[3]`` into ``u_spectral.d_sum[20]``). Hold passes by 5.3 ps at the fast corner in both modes (``u_spectral.lower_word[37]`` into the write data of ``u_spectral.u_capture_bank1``). The project's clock report passes, with the core clock tree within the specification's limits for insertion and skew (see Port timing). Its reports of pointer spread, SLVT share and shift exceptions, the scan shift check on all 16 chains and the four-state reset check pass as well. ``make views-check`` fails on the empty SRAM cells of the GDS alone (see Views), so ``make signoff`` ends with an error.
 
 Clocks
 ------

@@ -23,4 +23,4 @@ Each release is named by its commit. Its figures come from one ``make signoff`` 
      - 27 (``make signoff`` at ``1d58505`` in the clone of run 26, which began empty at ``fab60e6``; stages up to the ECO's last round kept by content key; ``runs/25_in_view_skew.rst``)
      - SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 29 passed
      - all pass (core clock 316.8 ps insertion, 71.5 ps skew within one view at the slow corner); ``make views-check`` fails on the GDS's empty SRAM cells only
-     - yes
+     - run 27's database yes; the commit does not rebuild it (run 28, a fresh clone of ``2c55bb3`` on another machine: -7.2 ps of setup at ``u_spectral.d_sum[20]`` and -5.6 ps of fast-corner hold on extracted parasitics after the ECO's last round, then RSZ-0074 in the last ECO stage, no GDS and no sign-off run)

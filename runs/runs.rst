@@ -325,6 +325,17 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 10,833
      - 66,272 with the clock trees and hold buffers
      - ``25_in_view_skew.rst``
+   * - 28
+     - ``2c55bb3``, fresh clone, ``build/`` empty, another machine
+     - the last ECO stage, stopped by RSZ-0074 on net ``_011395_`` after 20 sizing moves (170 minutes; no GDS, views or sign-off run)
+     - -7.2 after the ECO's last round, extracted (its estimate +15.5)
+     - not read
+     - -5.6 (fast, core inputs held as in shift mode)
+     - not read
+     - not read
+     - not read
+     - not read
+     - this table and the release table; no log of it is kept here
 
 Core clock figures
 ------------------

@@ -4,11 +4,11 @@ Wear-EVM is the DPD-aware EVM analyzer of a massive-MIMO radio's front-end SoC. 
 
 ![Routed layout, run 27](runs/routed.png)
 
-**Status: signed off, with the GDS lacking the SRAM layouts.** Release 1.1 is commit `2c55bb3`. Its run, run 27, ends SIGNOFF PASS with 28 checks passed in its whole `signoff run`, and every check of the project's own on the specification's targets passes on the same database: the core clock tree meets 350 ps of insertion and 80 ps of skew (316.8 ps and 71.5 ps at the slow corner), the lane trees and the pointer buses meet theirs, and the scan shift, the four-state check and the SLVT share pass. The kit ships no layout for its SRAMs, so the GDS holds them as empty cells, the views check fails on that alone, and `make signoff` ends with its error. `signoff run --release` on the same database ends `SIGNOFF PASS wear_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record of run 27 compared, 33 of 33 figures within bounds). Run 27 is not a fresh-clone run: run 26 was `make signoff` in a fresh clone of commit `fab60e6` with `build/` empty, which missed setup by 6.0 ps and shift-mode hold by 5.7 ps at one endpoint each; run 27 is `make signoff` at commit `1d58505` (the release commit's flow) in the same clone, where every stage up to the ECO's last round was kept by content key (that round's output was moved by hand to its new path, `eco_last/`), and the new last ECO stage, the GDS, the views, the whole sign-off run and the project's checks ran again (`runs/25_in_view_skew.rst`). A fresh clone of the release commit was not run end to end. Release 1.0 (commit `b25d39f`, run 20c) was not signed off; the releases are listed in `runs/releases.rst`.
+**Status: not signed off at any commit that rebuilds it.** Release 1.1 is commit `2c55bb3`, and its database was signed off by run 27: SIGNOFF PASS with 28 checks passed in its whole `signoff run`, every check of the project's own on the specification's targets passing on the same database, and `signoff run --release` ending `SIGNOFF PASS wear_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record of run 27 compared, 33 of 33 figures within bounds). That commit does not rebuild that database. Run 27 was not a fresh-clone run: it kept the stages of run 26 (a fresh clone of `fab60e6`, which missed setup by 6.0 ps and shift-mode hold by 5.7 ps) up to the ECO's last round by content key, with that round's output moved by hand to its new path, `eco_last/`. Run 28, a fresh clone of `2c55bb3` with `build/` empty on another machine, ran every stage through the ECO's last round (the clock stage gave 158 gates and 24 copies, as in run 26). That round swapped the pins of one cell and estimated +15.5 ps of setup, but its database reads -7.2 ps on extracted parasitics at `u_spectral.d_sum[20]` (run 26: -6.0 ps at the same endpoint) and -5.6 ps of hold at the fast corner once the core inputs are held as the shift mode holds them. The last ECO stage then stopped after 20 sizing moves with `[ERROR RSZ-0074] Failed to build tree from global routes` on net `_011395_`, so `make signoff` ended after 170 minutes with no GDS, no views and no sign-off run. The kit ships no layout for its SRAMs, so the GDS holds them as empty cells and the views check fails on that alone. Release 1.0 (commit `b25d39f`, run 20c) was not signed off; the releases are listed in `runs/releases.rst`.
 
 ## Targets and results
 
-Figures are from run 27 (the flow of commit `1d58505`, which `2c55bb3` leaves unchanged) unless the row says otherwise, judged by its whole `signoff run` with extracted parasitics, and the project's own scripts on the same database. Slow corner means SS, 0.63 V, 100 C with 5% derates and the uncertainties of the specification, fast corner FF.
+Figures are from run 27 (the flow of commit `1d58505`, which `2c55bb3` leaves unchanged), whose database release 1.1's commit does not rebuild, unless the row says otherwise, judged by its whole `signoff run` with extracted parasitics, and the project's own scripts on the same database. Slow corner means SS, 0.63 V, 100 C with 5% derates and the uncertainties of the specification, fast corner FF.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,7 +54,7 @@ Closed:
 Open:
 
 - the GDS holds no layout for the fakeram cells, which the kit does not ship, so `make views-check` fails on its GDS check and `make signoff` ends with that error; the sign-off command's DRC and LVS take the SRAMs as their LEF abstracts;
-- run 27 kept run 26's stages up to the ECO's last round by content key in the same clone, and a fresh clone of the release commit was not run end to end;
+- release 1.1's commit does not rebuild its signed-off database: run 28, a fresh clone of it on another machine, read -7.2 ps of setup and -5.6 ps of fast-corner hold on extracted parasitics after the ECO's last round, and its last ECO stage stopped with RSZ-0074;
 - the design aim of 65 ps of skew at the slow corner is missed by 6.5 ps (71.5 ps, against the limit of 80 ps); hold at the fast corner passes by 5.3 ps;
 - the ECO's first two rounds do not route again the nets of a cell whose input pins they swap, which gave run 26's -6.0 ps; the last stage does not swap pins, and the first two were not changed in this release;
 - five mutants survive (0, 21, 96, 107 and 108). By reading the RTL, none changes an output under inputs that the specification allows: 0 inverts a bit of a column index an even number of times between its uses, 21 leaves a lane's arm synchronizer unreset for two cycles in which nothing reads it, 96 suppresses a clear of the RB unit's step index in a state where the index is already zero (it is zero in every state but the sweep, which is left only on its last step), 107 reloads the paired reference sample in cycles in which no unit reads it, and 108 reloads the RB unit's issue bin in the idle state, where nothing reads it and which is left only on a start that loads it anyway. The command's proofs timed out on them, so this is not proved by the sign-off command.
