@@ -157,7 +157,7 @@ The block has one supply, VDD (0.7 V at the typical corner, 0.63 V at the slow c
    * - static drop on VSS
      - 0.96% (6.7 mV) against 3% (estimate)
 
-Every figure of this table is an estimate, because the SRAM models are abstract and typical only. The drop analysis takes each instance's power from the power report, in which each SRAM carries about 3 mW more than the specification's figure for static drop (specification, Timing budget), so the eight SRAMs draw 48.9 mW against the specification's 25 mW. Where the extra 3 mW comes from was not traced. The drop was computed with ideal supplies at the M7 pins, so the SoC's own grid adds to it. Two blocks draw about 127 mW, which is an estimate as well.
+Every figure of this table is an estimate, because the SRAM models are abstract and typical only. The drop analysis takes each instance's power from the power report. For an SRAM, the sign-off command adds the specification's figure for static drop (specification, Timing budget) to the power of the SRAM's own Liberty view at the workload's activity, which is 3.0 mW an instance (2.86 mW internal and 0.13 mW leakage for ``u_array.u_matrix_ram0.u_macro``). The eight SRAMs therefore draw 48.9 mW in the analysis against the specification's 25 mW, and the drop figures are pessimistic. The drop was computed with ideal supplies at the M7 pins, so the SoC's own grid adds to it. Two blocks draw about 127 mW, which is an estimate as well.
 
 Placement
 ---------

@@ -33,7 +33,7 @@ Figures are from run 27 (the flow of commit `1d58505`, which `2c55bb3` leaves un
 | Scan shift, 16 chains | pass | pass (`scan shift: 16 chains passed, 0 failed (175 s)`) | `scripts/scan_shift.py` |
 | Four-state reset check | no unknown control output | pass (`four-state reset check: 1 passed, 0 failed`) | `make four-state` |
 | Detailed routing, DRC, LVS, antennas | clean | detailed route 18 min, 0 markers; every ECO round 0 markers; sign-off routing, DRC and LVS pass; the kit has no antenna rules (N/A) | run 26, run 27 |
-| Static IR drop | 3% per rail | 0.96% (6.7 mV) at worst, at 63.5 mW of workload power (SRAM powers of the specification; an estimate) | whole `signoff run` |
+| Static IR drop | 3% per rail | 0.96% (6.7 mV) at worst, at 63.5 mW of workload power, an estimate and pessimistic: the sign-off command adds the specification's SRAM powers (25 mW) to each SRAM's own Liberty power (3.0 mW an instance), so the analysis carries 48.9 mW of SRAM power | whole `signoff run` |
 | Timing model against the routed block | at most 2 ps optimistic, 15 ps pessimistic | at most 1.0 ps optimistic and 0.8 ps pessimistic at either corner (release 1.0: up to 30.6 ps optimistic) | `make views-check` |
 
 ## What is closed and what is open
