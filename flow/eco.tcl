@@ -1,12 +1,16 @@
 source [file dirname [info script]]/corners.tcl
 source $flow_dir/stage_report.tcl
 source $flow_dir/fill.tcl
+source $flow_dir/eco_common.tcl
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
-# The last round (flow/eco_last.tcl) sets its own name and a smaller margin.
+# The last round (flow/eco_last.tcl) sets its own name, its margins and its
+# closing passes.
 if {![info exists eco_name]} {
   set eco_name eco
   set eco_setup_margin 15
+  set eco_hold_margin 5
+  set eco_closing_passes 0
 }
 file mkdir $reports [file dirname $::env(FLOW_OUTPUT)]
 
@@ -30,30 +34,18 @@ foreach scene {slow fast} {
 source $flow_dir/built_timing.tcl
 hold_ring_outputs
 hold_reset_ports
+hold_core_inputs
 timing_summary ${eco_name}_before
 
 # cells as routed
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+set cells [record_cells]
 
 # repair
 # Only new and resized cells may move, so the routed neighbourhood stays
 # as it is.
 remove_fillers
 global_route -start_incremental
-# The cells locked here are released after the detailed placer, and only
-# they: run 14 released every locked cell before it, so that the placer moved
-# 522 buffers and inverters of the routed database, turned 2,292 tap cells
-# and moved 66 of them, whose neighbours' nets were then routed again.
-set locked_here {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked_here [$inst getName]
-  }
-}
+set locked [lock_placed]
 
 # scan chains: no chain, nor its part in one clock domain, may end on a
 # synchronizer's first stage (flow/scan.tcl keeps to this since its chains
@@ -135,174 +127,88 @@ timing_summary ${eco_name}_clock
 unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 
 repair_design
-# Rebuffering builds a changed net from its global route, which on run 17's
-# routed database reached one of three pins (RSZ-0074 with the incremental
-# route open, signal 11 without it), so the ECO's setup repair sizes, swaps
-# and clones only. It keeps 15 ps in hand, because the nets that it changes
-# are timed on placement estimates and came out 11 to 13 ps slower once
-# routed (run 20 and two trials on its routed database: +0.1 to -11.0, +5.2
-# to -7.9, +6.0 to -5.5 ps).
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -verbose
-repair_timing -hold -hold_margin 5 -verbose
-
-# Cells that the resizer changed or added may move, since a wider master can
-# overlap its neighbour; the rest stay locked. Cells are found again by name,
-# since the resizer may have removed some.
-proc legalize_changed {} {
-  global block locked_here placed
-  foreach name $locked_here {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    if {[dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-    } else {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
-  foreach name $locked_here {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-legalize_changed
+# Rebuffering and buffer removal build a net's tree from the global router's
+# routes, which on a routed database read back do not always reach every pin
+# as the resizer places it: run 28's last stage stopped with RSZ-0074 when
+# buffer removal tried place4799 on net _011395_, and the same move on run
+# 26's database stops the same way, also after a new global route. The ECO
+# therefore sizes, swaps pins and clones only. It keeps 15 ps in hand in its
+# first round, because the nets that it changes are timed on placement
+# estimates and came out 11 to 13 ps slower once routed (run 20).
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+legalize_changed $cells $locked
 
 # The legalizer moved cloned and resized cells by up to 14.3 um (run 20), so
 # the nets of every changed cell are estimated again where it now stands, and
 # setup is repaired once more by sizing alone.
-proc changed_nets {} {
-  global block placed
+proc changed_nets {cells} {
   set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name]
-        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
+  foreach inst [changed_cells $cells] {
+    foreach net [signal_nets_of $inst] {
+      dict set nets [$net getName] $net
     }
   }
   return [dict values $nets]
 }
-estimate_edited_nets [changed_nets]
+estimate_edited_nets [changed_nets $cells]
 timing_summary ${eco_name}_legalized
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
-legalize_changed
-estimate_edited_nets [changed_nets]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+legalize_changed $cells $locked
+estimate_edited_nets [changed_nets $cells]
 timing_summary ${eco_name}_placed
 check_placement -verbose
+set estimate [worst_slacks]
+set estimate_endpoints [near_endpoints 30.0]
 
-# The wires of every net on a changed, moved or new cell are taken up and
-# routed again, since the router keeps a routed net as it is.
-set touched [dict create]
-foreach net [concat $scan_touched $clock_touched $clock_rerouted] {
-  dict set touched [$net getName] $net
-}
-proc take_up {inst touched_name} {
-  upvar $touched_name touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set changed {}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  dict lappend rows [[$inst getBBox] yMin] $inst
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-    continue
-  }
-  lappend changed $inst
-  take_up $inst touched
-}
-
-# The router stopped in pin access (DRT-1231, run 12) at an unchanged flop's
-# pin next to a moved cell, whose net had kept its wires. The nets of every
-# cell that abuts a changed one in its row (0.2 um apart at most) are taken
-# up too.
-set reach [expr {[$block getDbUnitsPerMicron] / 5}]
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach other [dict get $rows [$box yMin]] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
-      continue
-    }
-    take_up $other touched
-    dict set neighbours [$other getName] 1
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells in reach, [dict size $touched] nets to route again"
-
-# route the changed nets
-# Should pin access still fail at a pin, the nets of that pin's cell and of
-# its neighbours within 2 um in its row are taken up and the route is run
-# again.
-global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeFileBegin $reports/${eco_name}_route_attempt.log
-  set failed [catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set handle [open $reports/${eco_name}_route_attempt.log]
-  set output [read $handle]
-  close $handle
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error $message
-  }
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  set again [dict create]
-  set box [$inst getBBox]
-  foreach other [dict get $rows [$box yMin]] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= [$box xMin] - 10 * $reach && [$other_box xMin] <= [$box xMax] + 10 * $reach} {
-      take_up $other again
-    }
-  }
-  foreach net [dict values $again] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: pin access failed at $pin_name, [dict size $again] nets taken up, route attempt [expr {$attempt + 1}]"
-}
-set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/${eco_name}_drc.rpt]]
-puts "eco detailed route violations: $violations"
+# The wires of every net on a changed, moved, new or swapped cell are taken
+# up and routed again, since the router keeps a routed net as it is.
+set touched [take_up_changed $cells [concat $scan_touched $clock_touched $clock_rerouted]]
+route_changed $eco_name
 
 # fill and supplies
 fill_rows
 global_connect
 check_placement -verbose
+extract_routed [file rootname $::env(FLOW_OUTPUT)].spef
+timing_summary $eco_name
+compare_estimate $eco_name $estimate [worst_slacks] $estimate_endpoints $touched
+
+# closing passes
+# The last round repeats sizing and hold repair on its own extracted
+# parasitics until they keep its margins less 2 ps, so that a rebuild whose
+# routes differ by a picosecond keeps a positive slack.
+for {set pass 1} {$pass <= $eco_closing_passes} {incr pass} {
+  lassign [worst_slacks] setup hold_slow hold_fast
+  if {$setup >= $eco_setup_margin - 2.0 && min($hold_slow, $hold_fast) >= $eco_hold_margin - 2.0} {
+    break
+  }
+  set pass_name ${eco_name}_pass$pass
+  puts [format "%s: setup %.1f ps, hold %.1f ps slow and %.1f ps fast against %.1f and %.1f ps" \
+    $pass_name $setup $hold_slow $hold_fast [expr {$eco_setup_margin - 2.0}] [expr {$eco_hold_margin - 2.0}]]
+  set cells [record_cells]
+  remove_fillers
+  global_route -start_incremental
+  set locked [lock_placed]
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  legalize_changed $cells $locked
+  estimate_edited_nets [changed_nets $cells]
+  check_placement -verbose
+  set estimate [worst_slacks]
+  set estimate_endpoints [near_endpoints 30.0]
+  set touched [take_up_changed $cells {}]
+  route_changed $pass_name
+  fill_rows
+  global_connect
+  check_placement -verbose
+  extract_routed [file rootname $::env(FLOW_OUTPUT)].spef
+  timing_summary $pass_name
+  compare_estimate $pass_name $estimate [worst_slacks] $estimate_endpoints $touched
+}
+lassign [worst_slacks] setup hold_slow hold_fast
+puts [format "%s final: setup %.1f ps, hold %.1f ps slow and %.1f ps fast (aims %.1f and %.1f ps)" \
+  $eco_name $setup $hold_slow $hold_fast $eco_setup_margin $eco_hold_margin]
 
 write_db $::env(FLOW_OUTPUT)
 write_def [file rootname $::env(FLOW_OUTPUT)].def
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file rootname $::env(FLOW_OUTPUT)].spef
-foreach scene {slow fast} {
-  read_spef -corner $scene [file rootname $::env(FLOW_OUTPUT)].spef
-}
-timing_summary $eco_name
