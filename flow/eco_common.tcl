@@ -225,11 +225,24 @@ proc near_endpoints {window} {
   set slacks [dict create]
   foreach {check scene} {max slow min slow min fast} {
     foreach path [find_timing_paths -path_delay $check -scenes $scene -sort_by_slack \
-        -group_path_count 200 -endpoint_path_count 1 -slack_max $window] {
+        -group_path_count 5000 -endpoint_path_count 1 -slack_max $window] {
       dict set slacks [list $check $scene [get_full_name [get_property $path endpoint]]] [get_property $path slack]
     }
   }
   return $slacks
+}
+
+# the worst path to an endpoint, a pin or a port, or nothing
+proc endpoint_path {check scene endpoint} {
+  set target [get_pins -quiet $endpoint]
+  if {$target eq {}} {
+    set target [get_ports -quiet $endpoint]
+  }
+  if {$target eq {}} {
+    return {}
+  }
+  set path [lindex [find_timing_paths -path_delay $check -scenes $scene -to $target -group_path_count 1] 0]
+  return [expr {$path eq "NULL" ? {} : $path}]
 }
 
 # The repair's estimate against the extracted parasitics of its routes. Where
@@ -250,26 +263,42 @@ proc compare_estimate {name estimate extracted estimate_endpoints touched} {
   set moved {}
   dict for {key before} $estimate_endpoints {
     lassign $key check scene endpoint
-    set path [lindex [find_timing_paths -path_delay $check -scenes $scene -to [get_pins $endpoint] -group_path_count 1] 0]
-    if {$path ne {} && $path ne "NULL"} {
+    set path [endpoint_path $check $scene $endpoint]
+    if {$path ne {}} {
       lappend moved [list [expr {[get_property $path slack] - $before}] $check $scene $endpoint $before [get_property $path slack]]
     }
   }
-  puts [format "%s: estimate and extraction differ by up to %.1f ps; endpoints that moved most:" $name $worst_change]
-  foreach item [lrange [lsort -real -index 0 $moved] 0 4] {
+  # the worst endpoints after extraction come first, then those that moved most
+  set listed {}
+  foreach {check scene} {max slow min fast} {
+    foreach path [find_timing_paths -path_delay $check -scenes $scene -sort_by_slack -group_path_count 3 -endpoint_path_count 1 -slack_max 30.0] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set after [get_property $path slack]
+      set key [list $check $scene $endpoint]
+      set before [expr {[dict exists $estimate_endpoints $key] ? [dict get $estimate_endpoints $key] : "none"}]
+      if {$before eq "none"} {
+        puts [format "%s: worst %s %s after extraction %s: %.1f ps, not within 30 ps in the estimate" \
+          $name [expr {$check eq "max" ? "setup" : "hold"}] $scene $endpoint $after]
+      } else {
+        lappend listed [list [expr {$after - $before}] $check $scene $endpoint $before $after]
+      }
+    }
+  }
+  puts [format "%s: estimate and extraction differ by up to %.1f ps; worst endpoints, then those that moved most:" $name $worst_change]
+  foreach item [concat $listed [lrange [lsort -real -index 0 $moved] 0 4]] {
     lassign $item change check scene endpoint before after
-    set path [lindex [find_timing_paths -path_delay $check -scenes $scene -to [get_pins $endpoint] -group_path_count 1] 0]
     set nets [dict create]
-    if {$path ne {} && $path ne "NULL"} {
+    set failed [catch {
+      set path [endpoint_path $check $scene $endpoint]
       foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {$pin eq "NULL" || $pin eq {}} {
-          continue
-        }
-        foreach net [get_nets -quiet -of_objects $pin] {
+        foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
           dict set nets [get_full_name $net] 1
         }
       }
+    } message]
+    if {$failed} {
+      puts "  $endpoint: its path was not read ($message)"
+      continue
     }
     set rerouted 0
     dict for {net flag} $nets {
