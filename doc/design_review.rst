@@ -141,7 +141,7 @@ The changes made during implementation (the ``ref_frame`` and ``ref_symbol`` inp
 Review of the clock tree change for release 1.1
 -----------------------------------------------
 
-The changed plan (the clock measures, the gate copies and their grouping on taps, the ladder with one feed a column, the ECO's pads and their bounds, and the RTL change at the RB unit's step and bank parity and the transform's data differences) was reviewed from the requirements and the extract of the specification that holds them, by working cases through it. The aim's arithmetic (335 ps and 65 ps against the limits, the pads' reach at both corners, the port registers within 30 ps of the mean after padding) and the timing budget held. Case C2 was worked against the RTL afterwards and holds as the RTL is written; case C3 likewise. The cases below were raised.
+The changed plan (the clock measures, the gate copies and their grouping on taps, the ladder with one feed a column, the ECO's pads and their bounds, and the RTL change at the RB unit's step and bank parity and the transform's data differences) was reviewed from the requirements and the extract of the specification that holds them, by working cases through it. The aim's arithmetic (335 ps and 65 ps against the limits, the pads' reach at both corners, the port registers within 30 ps of the mean after padding) and the timing budget held. Case K2 was worked against the RTL afterwards and holds as the RTL is written; case K3 likewise. The cases below were raised.
 
 .. list-table::
    :header-rows: 1
@@ -152,38 +152,88 @@ The changed plan (the clock measures, the gate copies and their grouping on taps
      - Severity
      - Fix
      - Covered by
-   * - C1
+   * - K1
      - The plan gave each SRAM clock pin a copy of the leaf buffer of its nearest register without saying that the register must share the SRAM's clock. A capture SRAM beside the RB unit's registers (spectral gate) but written by the decimators would lose its writes while the spectral unit is idle.
      - serious (plan text)
      - The clock stage takes the nearest register among the loads of the SRAM's own clock net, which is the gate or tree that synthesis gave it, and the specification now says so.
      - equivalence and the rtl check of the sign-off command on the final database; every bench run on the final netlist
-   * - C2
+   * - K2
      - A registered step, or a parity copy, that loads a decode of the sequencer's next value under a different enable or reset than the sequencer would hold the wrong step through a stall or carry an old step out of a reset.
      - serious (if so built)
      - None needed: the sequencer's next values already hold the reset and the hold (``state_next`` and the others default to the current value and go to their reset values under ``reset``), and the sequencer, the step and the four copies all load them on every edge of the same gated clock.
      - the twelve bench runs with stalls on ``res_ready`` and resets in mid-traffic; each change was seen to fail the bench once when broken (run 24's record)
-   * - C3
+   * - K3
      - Registers behind a closed clock gate would never see a synchronous reset, so a gated sequencer could leave reset in a random state.
      - serious (if so built)
      - None needed: every gate's enable contains its unit's synchronized reset (the spectral unit's ``gate_enable`` includes ``reset``), so every gated register sees reset edges.
      - ``make four-state`` (no control output unknown after reset); the bench's reset runs
-   * - C4
+   * - K4
      - Small shares that join the nearest copy may join one far away (a share of 9 registers 231 um from the only copy), and a copy that spans the core needs a deeper leaf tree, as in run 24.
      - serious
      - A share under 16 registers joins the nearest copy only within one column's pitch (70.8 um) of it, and otherwise gets a copy of its own; the clock stage logs each such copy. Shares are cut at 400 registers, so no copy needs four levels.
      - clock report at the clock stage and after global route, both corners (run 25)
-   * - C5
+   * - K5
      - The budget's claim that a gate's path has the register's length one rung ahead does not add up for deeper leaf trees, and a feed that drives many taps over a wide region is slower than a level.
      - minor
      - Gates are grouped on taps by the depth of their leaf trees, no copy has more than 400 registers, and each column has a feed of its own on the centre's net.
      - clock report at the clock stage (run 25: the latest sinks are register taps, not gates)
-   * - C6
+   * - K6
      - The H-tree's nominal buffer points fall on capture SRAMs or in their halos, so the legalized buffers move and the arms become unequal.
      - minor
      - None in the plan: the buffers are legalized before the taps are tuned, and tuning works on the measured arrivals.
      - clock report at the clock stage
-   * - C7
+   * - K7
      - The pads are bounded by setup slack only; padding a branch by 33 ps takes the same amount off the hold slack of paths that end below it.
      - minor
      - The ECO repairs hold after the pads with 5 ps in hand, and sign-off times hold in both modes at both corners.
      - whole ``signoff run``, timing group
+
+Findings at releases 1.0 and 1.1
+--------------------------------
+
+Each release was read against the requirements as it landed (README, run records, pending list, integration notes, layout picture), and release 1.1 was also rebuilt by ``make signoff`` in a fresh clone of its commit on another machine (run 28). The findings below were carried by the release that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Skew was taken as the latest late arrival less the earliest early arrival, so the 5% OCV acted in opposite directions on the whole path of both sinks, common trunk included (release 1.0: 176.1 ps across views, 150.4 ps with the derates unset).
+     - serious
+     - Skew is the spread within one view at one corner (late arrivals slow, early arrivals fast); the cross-view figure is printed and not judged (specification, Floorplan).
+     - clock report on runs 20c and 24 both ways, and on every release run since run 26
+   * - B2
+     - The spectral unit's main gate got five levels below it when nine distant registers joined its main share, and 1,275 ECO pads then built the balance.
+     - serious
+     - Small shares join the nearest copy only within a column pitch, shares are cut at 400 registers, gates are grouped on taps by leaf depth (cases K4 and K5).
+     - clock report at the clock stage and after global route (run 25); 9 pads in run 26
+   * - B3
+     - The Liberty model read up to 30.6 ps less setup and 26.9 ps less clock-to-output than the routed block at the slow corner.
+     - serious
+     - A late and an early library at each corner, with the functional derates in the check and output arcs.
+     - model comparison of ``make views-check`` at both corners, inside ``make signoff``
+   * - B4
+     - The README named release 1.0 by a tag that had not landed.
+     - minor
+     - Releases are named by commit, in the README and in the release table of ``runs/``.
+     - the release table
+   * - C1
+     - The commit of release 1.1 did not rebuild its database. In a fresh clone on another machine the ECO's last round estimated +15.5 ps and read -7.2 ps at ``u_spectral.d_sum[20]`` on extracted parasitics, and the last fix stage stopped with RSZ-0074 on net ``_011395_``.
+     - serious
+     - Every net of a cell whose pin-to-net map changed is routed again, the ECO removes no buffer on a routed database, the core inputs' shift-mode hold is part of the rounds' hold repair, and the last round repairs again on its own extraction until 8 ps of setup and 3 ps of hold stand. A release's figures come only from a fresh-clone run of its commit.
+     - the fresh-clone ``make signoff`` of release 1.2
+   * - C2
+     - The IR row called 48.9 mW of SRAM power the specification's, which gives 25 mW.
+     - moderate
+     - The README and the specification say that the sign-off command adds the specification's figures to each SRAM's own Liberty power, so the drop is pessimistic.
+     - whole ``signoff run``, power and IR groups
+   * - C3
+     - ``egr_valid``'s late clock-to-output at the slow corner moved from 538.5 ps to 619.4 ps between releases without a stated cause.
+     - minor
+     - The cause (its register placed 134 um further west after the RTL change of release 1.1, with no delay buffer at the clock stage) and the figure of each release are in the integration notes' port timing.
+     - model comparison of ``make views-check``

@@ -40,7 +40,7 @@ Figures are from run 27 (the flow of commit `1d58505`, which `2c55bb3` leaves un
 
 Closed:
 
-- specification, interface, integration notes and review table in `doc/`, with the reviews of the changed architecture (cases A1 to A5) and of the clock tree change of release 1.1 (cases C1 to C7);
+- specification, interface, integration notes and review table in `doc/`, with the reviews of the changed architecture (cases A1 to A5) and of the clock tree change of release 1.1 (cases K1 to K7);
 - bit-exact reference model and the scenarios it writes (`model/`, `tests/cases/`);
 - RTL of every unit at full size, and a self-checking testbench of twelve runs; release 1.1 carries the RTL change of run 24 at the three register groups whose paths needed the core tree's skew (the RB unit's step and bank parity, the transform's data differences), so that no path of the core clock needs it;
 - constraints for `func` and `shift` (`constraints/`);
