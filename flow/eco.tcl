@@ -190,7 +190,17 @@ for {set pass 1} {$pass <= $eco_closing_passes} {incr pass} {
   remove_fillers
   global_route -start_incremental
   set locked [lock_placed]
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+
+  # Starting the incremental route puts estimates in place of the extracted
+  # parasitics: run 29's first pass then saw 16.2 ps where the extraction read
+  # -5.7 ps, and left the failing endpoint alone. They are read again, and
+  # the pass sizes only, as run 27's last stage did, whose estimate its
+  # extraction met within 1.2 ps.
+  estimate_parasitics -placement
+  foreach scene {slow fast} {
+    read_spef -corner $scene [file rootname $::env(FLOW_OUTPUT)].spef
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
   legalize_changed $cells $locked
   estimate_edited_nets [changed_nets $cells]
