@@ -3,11 +3,11 @@ Wear-EVM integration
 
 Wear-EVM is delivered to the front-end SoC as one hard block, ``wear_evm``, of 292.14 x 189.81 um on ASAP7 with eight SRAMs inside it. The SoC places two of them. Each block has its own four lanes, its own strobe and reference input, its own egress and result ports, and a node on the register ring. What the ports carry is given in the Wear-EVM interface document, and the structure behind them in the Wear-EVM specification. This document gives what the SoC needs beyond that to clock, reset, time, supply and place the block, and how its views were made and checked.
 
-Figures come from run 27, whose database was signed off as release 1.1, unless the text says otherwise. Release 1.1 names commit ``2c55bb3``, but that commit does not rebuild run 27's database. Run 27 kept the stages of run 26 up to the ECO's last round, matched by their content keys, and that round's output was moved by hand from ``final/`` to ``eco_last/``, its new path. Run 28, a fresh clone of ``2c55bb3`` with ``build/`` empty on another machine, ran every stage through the ECO's last round. That round estimated +15.5 ps of setup, but on extracted parasitics its database reads -7.2 ps at ``u_spectral.d_sum[20]`` (run 26: -6.0 ps) and -5.6 ps of hold at the fast corner with the core inputs held as the shift mode holds them. The last ECO stage (``flow/eco_fix.tcl``) then stopped with RSZ-0074 on net ``_011395_``, and the run wrote no GDS, no views and no sign-off report. In run 27 the same last stage ran on run 26's database. It repairs setup by sizing only, with 10 ps in hand, and hold with 5 ps in hand, and it also holds the core inputs from the register nearest the mean of all registers, as the shift mode holds them. It resized 26 cells and added 35 hold buffers, and the router left no markers. The GDS, the views, the whole ``signoff run``, the project's own reports and ``make views-check`` then ran on the result.
+Figures come from run 30, the release run of release 1.2 (commit ``fb8bbab``), unless the text says otherwise. Run 30 is ``make signoff`` in a fresh clone of that commit with ``build/`` empty, end to end, with no stage kept from another run. Every stage ran, from synthesis through the two ECO rounds, the last round's closing pass, the GDS and the views to the whole ``signoff run`` and the project's own checks.
 
-Run 26 is ``make signoff`` in a fresh clone of commit ``fab60e6`` with ``build/`` empty, and it is the fresh-clone run that release 1.1 rests on. Every stage ran, from synthesis through the two ECO rounds to the GDS and the views. Its verdict was SIGNOFF FAIL on the slack check alone, with setup 6.0 ps short at the slow corner and hold in the shift mode 5.7 ps short at the fast corner.
+The sign-off verdict of run 30 is SIGNOFF PASS, with 28 checks passed and the other six not applicable, so the block is signed off at release 1.2. The verdict of ``signoff run --release`` on the same build is ``SIGNOFF PASS wear_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (the record of run 30 compared, 33 of 33 figures within bounds). Setup in the functional mode passes by 9.8 ps at the slow corner (``u_spectral.read_word[61]`` into ``u_spectral.d_sum[20]``). Hold passes by 5.3 ps at the fast corner in both modes (``u_spectral.lower_word[37]`` into the write data of ``u_spectral.u_capture_bank1``). The project's clock report passes, with the core clock tree within the specification's limits for insertion and skew (see Port timing). Its reports of pointer spread, SLVT share and shift exceptions, the scan shift check on all 16 chains and the four-state reset check pass as well. ``make views-check`` fails on the empty SRAM cells of the GDS alone (see Views), so ``make signoff`` ends with an error.
 
-The sign-off verdict of run 27 is SIGNOFF PASS, with 28 checks passed and the other six not applicable, so run 27's database is signed off. The verdict of ``signoff run --release`` on the same build is ``SIGNOFF PASS wear_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Setup in the functional mode passes by 8.8 ps at the slow corner (``u_spectral.u_fft.lower_select[3]`` into ``u_spectral.d_sum[20]``). Hold passes by 5.3 ps at the fast corner in both modes (``u_spectral.lower_word[37]`` into the write data of ``u_spectral.u_capture_bank1``). The project's clock report passes, with the core clock tree within the specification's limits for insertion and skew (see Port timing). Its reports of pointer spread, SLVT share and shift exceptions, the scan shift check on all 16 chains and the four-state reset check pass as well. ``make views-check`` fails on the empty SRAM cells of the GDS alone (see Views), so ``make signoff`` ends with an error.
+Release 1.1 names commit ``2c55bb3``, whose signed-off database (run 27) that commit does not rebuild. Run 27 kept the stages of run 26 up to the ECO's last round and ran a last fix stage on that round's output, and run 28, a fresh clone of ``2c55bb3`` on another machine, stopped in that fix stage with RSZ-0074 after reading -7.2 ps of setup at ``u_spectral.d_sum[20]``. Release 1.2 changes the ECO stages only (``runs/29_eco_rebuild.rst``).
 
 Clocks
 ------
@@ -72,7 +72,7 @@ Port timing
 
 The port budgets of the interface document (interface, Ports) count from the mean clock arrival at the block's port registers. An input with a budget B must therefore be stable at the pin B after that mean arrival. An output with a budget B leaves the SoC B of the period for the path from the pin to the register that takes it, with that register clocked at the same mean arrival. Minimum budgets are 0 ps, and 0.3 ns for the lane data. Referred to the clock edge at the block's clock pin, with L the mean arrival and T the period, an input must arrive by L + B and stay until L plus its minimum budget, and an output is valid from L + T - B until L in the next cycle.
 
-.. list-table:: Mean clock arrival at the registers (run 27, sign-off clocks check)
+.. list-table:: Mean clock arrival at the registers (run 30, sign-off clocks check)
    :header-rows: 1
 
    * - Clock
@@ -80,19 +80,19 @@ The port budgets of the interface document (interface, Ports) count from the mea
      - Fast corner
      - Port registers, largest distance from the mean
    * - ``core_clk``
-     - 260.5 ps
-     - 187.4 ps
-     - 26.0 ps slow (``u_reference.input_data[21]``), 21.7 ps fast (``u_reference.input_valid``), none of 257 over 47 ps
+     - 260.3 ps
+     - 187.2 ps
+     - 26.6 ps slow (``u_reference.input_data[21]``), 22.3 ps fast (``u_reference.input_valid``), none of 257 over 47 ps
    * - ``lane_rclk0`` to ``lane_rclk3``
-     - 123.6 to 134.2 ps
-     - 79.2 to 85.5 ps
-     - 10.2 ps
+     - 123.6 to 133.9 ps
+     - 79.2 to 85.4 ps
+     - 9.9 ps
    * - ``ring_clk``
-     - 81.4 ps
+     - 81.5 ps
      - 51.5 ps
      - 3.8 ps
 
-.. list-table:: Core ports referred to the clock edge at ``core_clk`` (run 27's mean arrival)
+.. list-table:: Core ports referred to the clock edge at ``core_clk`` (run 30's mean arrival)
    :header-rows: 1
 
    * - Ports
@@ -101,28 +101,52 @@ The port budgets of the interface document (interface, Ports) count from the mea
      - Latest at the pin, fast
    * - ``ref_valid``, ``ref_data``, ``ref_frame``, ``ref_symbol`` (in)
      - 470 ps
-     - 730.5 ps
-     - 657.4 ps
+     - 730.3 ps
+     - 657.2 ps
    * - ``mf_strobe`` (in)
      - 500 ps
-     - 760.5 ps
-     - 687.4 ps
+     - 760.3 ps
+     - 687.2 ps
    * - ``res_ready`` (in)
      - 420 ps
-     - 680.5 ps
-     - 607.4 ps
+     - 680.3 ps
+     - 607.2 ps
    * - ``egr_valid``, ``egr_fb``, ``egr_ref`` (out)
      - 380 ps
-     - 821.7 ps
-     - 748.6 ps
+     - 821.5 ps
+     - 748.4 ps
    * - ``res_valid``, ``res_rb``, ``res_linear``, ``res_nonlinear``, ``res_last`` (out)
      - 420 ps
-     - 781.7 ps
-     - 708.6 ps
+     - 781.5 ps
+     - 708.4 ps
 
-The SoC's clock tree must allow for the block's own tree. Its registers that exchange data with the block should see the clock L after the block's clock pin, so the block's clock pins are balanced as sinks with that insertion delay. The late libraries written from run 27's database carry the core tree as clock tree path arcs on ``core_clk``, 213.7 ps to 291.1 ps for a rising edge at the slow corner and 158.4 ps to 214.6 ps at the fast corner, without derates.
+The late clock-to-output of ``egr_valid`` at the slow corner changed between releases, as the model comparison measured it on the routed block:
 
-The clock report (``scripts/clock_report.tcl``, extracted parasitics) measures the core tree as the specification defines it (specification, Floorplan). Insertion is 316.8 ps, the latest late arrival at the slow corner, against 350 ps. Skew within one view is 71.5 ps among the late arrivals at the slow corner and 44.5 ps among the early arrivals at the fast corner, against 80 ps, so both limits are met. The report also prints the latest late arrival less the earliest early arrival, 105.2 ps at the slow corner and 75.8 ps at the fast corner, without judging it. The lane trees reach their latest sinks within 150.5 ps, with at most 16.6 ps of skew within one view.
+.. list-table:: ``egr_valid`` late clock-to-output, slow corner
+   :header-rows: 1
+
+   * - Release (run)
+     - Clock at its register
+     - Register to pin
+     - Clock-to-output
+   * - 1.0 (20c)
+     - 279.3 ps
+     - 259.4 ps
+     - 538.7 ps
+   * - 1.1 (26 and 27)
+     - 292.2 ps
+     - 327.5 ps
+     - 619.7 ps
+   * - 1.2 (30)
+     - 292.2 ps
+     - 327.0 ps
+     - 619.2 ps
+
+The ECO does not move it. With the RTL change of release 1.1 the global placer put its register (``u_egress.egr_valid``, SDFHx1) at (98.4, 137.2) um instead of (232.4, 145.5) um, about 240 um of wire from the pin on the east edge instead of 97 um, so the path from QN through two buffers to the output buffer grew by 68.1 ps. The register's clock also arrives 12.9 ps later, because in release 1.0 the clock stage had hung it behind a delay buffer (``clock_delay_2``) and in release 1.1 it sits on a west leaf with none. Neither ECO round moved it or padded its clock. Sign-off times the output against its budget of 380 ps from the mean arrival at the port registers, not from its own register's clock, and that check passed in runs 27 and 30.
+
+The SoC's clock tree must allow for the block's own tree. Its registers that exchange data with the block should see the clock L after the block's clock pin, so the block's clock pins are balanced as sinks with that insertion delay. The late libraries written from run 30's database carry the core tree as clock tree path arcs on ``core_clk``, 213.6 ps to 291.2 ps for a rising edge at the slow corner and 158.4 ps to 214.7 ps at the fast corner, without derates.
+
+The clock report (``scripts/clock_report.tcl``, extracted parasitics) measures the core tree as the specification defines it (specification, Floorplan). Insertion is 316.9 ps, the latest late arrival at the slow corner, against 350 ps. Skew within one view is 71.7 ps among the late arrivals at the slow corner and 44.8 ps among the early arrivals at the fast corner, against 80 ps, so both limits are met. The report also prints the latest late arrival less the earliest early arrival, 105.3 ps at the slow corner and 76.0 ps at the fast corner, without judging it. The lane trees reach their latest sinks within 150.3 ps, with at most 16.2 ps of skew within one view.
 
 Timed with the Liberty model, the block needs no conversion of budgets, because the model's arcs are referred to its clock pins. The model already carries the functional mode's derates, so the SoC must not derate its arcs again (see Views).
 
@@ -141,7 +165,7 @@ Supplies and power
 
 The block has one supply, VDD (0.7 V at the typical corner, 0.63 V at the slow corner), and its ground VSS. Both are pins on M7, the block's top supply layer, as full-height straps from y = 4.581 um to 185.229 um, 0.544 um wide and on a 10.8 um pitch. VDD has 26 straps and VSS 27, and each VDD strap stands 0.96 um east of a VSS strap. The SoC connects them from M8. Inside, the grid has M1 and M2 rails and M5 and M6 straps, and each SRAM joins it through M5 straps over its M4 supply pins (specification, Floorplan).
 
-.. list-table:: Power and static IR drop (run 27, typical corner, workload test)
+.. list-table:: Power and static IR drop (run 30, typical corner, workload test)
    :header-rows: 1
 
    * - Figure
@@ -167,7 +191,7 @@ The abstract obstructs M1 to M7 over the whole block, so the SoC routes across i
 Views
 -----
 
-``make views`` writes every view into ``build/flow/views/`` from the routed and filled database (``final/final.odb``). The Liberty and the SPEF are written one corner a session, because with both corners loaded the fast model took the slow clock-to-output. Run 27's views were written from the database and GDS that its sign-off run judged.
+``make views`` writes every view into ``build/flow/views/`` from the routed and filled database (``final/final.odb``). The Liberty and the SPEF are written one corner a session, because with both corners loaded the fast model took the slow clock-to-output. Run 30's views were written from the database and GDS that its sign-off run judged.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +219,7 @@ Views
    * - SPEF
      - ``wear_evm_slow.spef``, ``wear_evm_fast.spef``
      - ``extract_parasitics`` with the kit's rules, in each corner's session
-     - read by the comparison below. The kit's rules have one corner, so both files hold the same parasitics, and these equal those of run 27's sign-off extraction
+     - read by the comparison below. The kit's rules have one corner, so both files hold the same parasitics, and in run 27 these equalled those of its sign-off extraction (not compared again in run 30)
    * - SDC
      - ``wear_evm_func.sdc``, ``wear_evm_shift.sdc``
      - the block's own constraints, copied
@@ -213,7 +237,7 @@ The SoC reads the late library for max and the early library for min analysis (i
 
 ``write_timing_model`` sets every derate aside and writes the late clock-to-output only. Written with the functional mode's derates, with 20% on cell delays and checks and with none, its files were identical. ``flow/views.tcl`` therefore times each arc again in the same session after writing the model. A check arc takes the model's margin plus the change that the derates make to that margin, with every input launched at time 0 by a virtual copy of its clock. An output table is moved onto the block's derated arrival with no load and tilted by a constant slope to meet the derated arrival with 23.04 fF on the pin, which also takes in the wire between the output buffer and the pin. The transition tables are kept as written, because the derates do not change slews. The SDC files are for timing the block's flat netlist with its SPEF. They name the block's internal pins and source the installed sign-off command's ``sdc.tcl`` for the mean clock arrival, so they cannot be read at the SoC's level.
 
-``make views-check`` runs every check, prints its result line, and fails at the end if any check failed. In run 27 it ran as part of ``make signoff``. The LEF and netlist check, the Liberty check and the model comparison passed at both corners (see Model against the routed block), and the GDS check failed on the four empty SRAM cells, so the target failed. ``make views-check-demo`` shows each check failing on a bad input: a LEF without the pin ``egr_valid``, a Liberty without the pin ``res_ready``, a GDS without the cell ``fakeram7_128x64``, and the fast libraries compared as the slow ones. It also shows the GDS check passing on a copy whose SRAM cells are drawn from their LEF abstracts. The demo is not part of ``make signoff``. It was run separately on run 26's views and database, and every part failed or passed as intended, the model comparison with 14 of its 16 figures outside the limits (``ref_data[0]`` setup 46.2 ps optimistic).
+``make views-check`` runs every check, prints its result line, and fails at the end if any check failed. In run 30 it ran as part of ``make signoff``. The LEF and netlist check, the Liberty check and the model comparison passed at both corners (see Model against the routed block), and the GDS check failed on the four empty SRAM cells, so the target failed. ``make views-check-demo`` shows each check failing on a bad input: a LEF without the pin ``egr_valid``, a Liberty without the pin ``res_ready``, a GDS without the cell ``fakeram7_128x64``, and the fast libraries compared as the slow ones. It also shows the GDS check passing on a copy whose SRAM cells are drawn from their LEF abstracts. The demo is not part of ``make signoff``. It was run separately on run 30's views and database, and every part failed or passed as intended, the model comparison with 14 of its 16 figures outside the limits (``ref_data[0]`` setup 61.4 ps optimistic).
 
 SRAM layouts
    The kit ships LEF and Liberty for its SRAMs but no layout, so ``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeram7_64x256`` and ``fakeram7_128x64`` are empty cells in the GDS, placed where the netlist has them. The SoC must merge the SRAM layouts by these cell names before its own DRC and LVS. Run 27's sign-off DRC and LVS passed with the SRAMs taken as black boxes at their LEF pins, the DRC on 114 of the die's 570 windows.
@@ -223,9 +247,9 @@ Model against the routed block
 
 Setup, hold and clock-to-output of eight ports were measured in OpenSTA on the Liberty model in its top, and on the routed block with its SPEF, under the same constraints: the clocks at their pins, a delay of 0 at each port, 10 fF on each output, no driver and no uncertainty. Setup and hold are referred to the clock edge at the block's clock pin. Both sides are timed with the functional mode's derates (5% early and late, 10% on the SRAMs). The model is read as the SoC reads it, with the late library for max and the early library for min analysis and the derates on its cell set back to 1.
 
-The pessimism of a figure is the model's setup, hold or late clock-to-output less the routed block's, and for the early clock-to-output the routed block's figure less the model's. A negative pessimism means that the model is optimistic. The comparison fails if a figure is optimistic by more than 2 ps or pessimistic by more than 15 ps. The tables below were written by the comparison of ``make views-check`` in run 27. Figures are in ps.
+The pessimism of a figure is the model's setup, hold or late clock-to-output less the routed block's, and for the early clock-to-output the routed block's figure less the model's. A negative pessimism means that the model is optimistic. The comparison fails if a figure is optimistic by more than 2 ps or pessimistic by more than 15 ps. The tables below were written by the comparison of ``make views-check`` in run 30. Figures are in ps.
 
-.. list-table:: Slow corner (run 27)
+.. list-table:: Slow corner (run 30)
    :header-rows: 1
 
    * - Port
@@ -235,86 +259,86 @@ The pessimism of a figure is the model's setup, hold or late clock-to-output les
      - Pessimism
    * - ``ref_data[0]``
      - setup
-     - -14.3
-     - -14.3
+     - -14.7
+     - -14.7
      - 0.0
    * - ``ref_data[0]``
      - hold
-     - 116.8
-     - 116.8
+     - 117.2
+     - 117.2
      - 0.0
    * - ``mf_strobe``
      - setup
-     - -52.9
-     - -52.9
+     - -53.4
+     - -53.4
      - 0.0
    * - ``mf_strobe``
      - hold
-     - 138.8
-     - 138.8
+     - 139.4
+     - 139.4
      - 0.0
    * - ``res_ready``
      - setup
-     - 148.1
-     - 148.1
+     - 146.9
+     - 146.9
      - 0.0
    * - ``res_ready``
      - hold
-     - 167.2
-     - 167.2
+     - 167.6
+     - 167.6
      - 0.0
    * - ``lane_data0[0]``
      - setup
-     - -48.1
-     - -48.1
+     - -48.0
+     - -48.0
      - 0.0
    * - ``lane_data0[0]``
      - hold
-     - 90.2
-     - 90.2
+     - 90.0
+     - 90.0
      - 0.0
    * - ``egr_valid``
      - clock to output, late
-     - 619.4
-     - 619.7
+     - 618.9
+     - 619.2
      - -0.3
    * - ``egr_valid``
      - clock to output, early
-     - 541.4
-     - 541.4
+     - 540.8
+     - 540.9
      - +0.1
    * - ``egr_fb[0]``
      - clock to output, late
-     - 413.2
+     - 413.1
      - 414.1
      - -1.0
    * - ``egr_fb[0]``
      - clock to output, early
-     - 356.5
-     - 357.2
+     - 356.4
+     - 357.1
      - +0.8
    * - ``res_valid``
      - clock to output, late
      - 447.9
-     - 448.9
+     - 448.8
      - -1.0
    * - ``res_valid``
      - clock to output, early
-     - 385.3
-     - 386.1
+     - 385.2
+     - 386.0
      - +0.8
    * - ``ring_out_valid``
      - clock to output, late
-     - 694.2
+     - 694.3
      - 694.3
      - -0.1
    * - ``ring_out_valid``
      - clock to output, early
      - 597.5
-     - 597.4
+     - 597.5
      - 0.0
 
-.. list-table:: Fast corner (run 27)
+.. list-table:: Fast corner (run 30)
    :header-rows: 1
 
    * - Port
@@ -324,67 +348,67 @@ The pessimism of a figure is the model's setup, hold or late clock-to-output les
      - Pessimism
    * - ``ref_data[0]``
      - setup
-     - -75.8
-     - -75.8
+     - -76.2
+     - -76.2
      - 0.0
    * - ``ref_data[0]``
      - hold
-     - 131.1
-     - 131.1
+     - 131.5
+     - 131.5
      - 0.0
    * - ``mf_strobe``
      - setup
-     - -73.4
-     - -73.4
+     - -73.8
+     - -73.8
      - 0.0
    * - ``mf_strobe``
      - hold
-     - 126.3
-     - 126.3
+     - 126.7
+     - 126.7
      - 0.0
    * - ``res_ready``
      - setup
-     - 56.2
-     - 56.2
+     - 58.3
+     - 58.3
      - 0.0
    * - ``res_ready``
      - hold
-     - 134.4
-     - 134.4
+     - 134.8
+     - 134.8
      - 0.0
    * - ``lane_data0[0]``
      - setup
-     - -40.2
-     - -40.2
+     - -40.0
+     - -40.0
      - 0.0
    * - ``lane_data0[0]``
      - hold
-     - 69.9
-     - 69.9
+     - 69.7
+     - 69.7
      - 0.0
    * - ``egr_valid``
      - clock to output, late
+     - 405.0
      - 405.3
-     - 405.6
      - -0.3
    * - ``egr_valid``
      - clock to output, early
-     - 347.5
-     - 347.6
+     - 347.2
+     - 347.3
      - +0.1
    * - ``egr_fb[0]``
      - clock to output, late
-     - 260.9
-     - 261.2
+     - 260.8
+     - 261.1
      - -0.3
    * - ``egr_fb[0]``
      - clock to output, early
+     - 225.9
      - 226.0
-     - 226.1
      - +0.1
    * - ``res_valid``
      - clock to output, late
-     - 282.8
+     - 282.7
      - 283.0
      - -0.2
    * - ``res_valid``
@@ -394,13 +418,13 @@ The pessimism of a figure is the model's setup, hold or late clock-to-output les
      - +0.2
    * - ``ring_out_valid``
      - clock to output, late
-     - 349.4
      - 349.5
+     - 349.6
      - -0.1
    * - ``ring_out_valid``
      - clock to output, early
-     - 303.7
-     - 303.7
+     - 303.8
+     - 303.8
      - 0.0
 
 The comparison passes at both corners. Setup and hold agree with the routed block to within 0.05 ps, because each check arc is the written margin moved by the derated timing of the same paths. The late clock-to-output comes out 0.1 ps to 1.0 ps before the routed block's at the slow corner and up to 0.3 ps before it at the fast corner, which is optimistic but within the 2 ps allowed. The early clock-to-output comes out up to 0.8 ps before the routed block's, which is pessimistic. The SoC therefore needs no margin of its own on the block's ports beyond its usual derates on its own side.
@@ -415,8 +439,6 @@ What was not checked
 * The fast SPEF carries the same parasitics as the slow one, so no minimum-RC case was timed.
 * Whether the SoC's router reaches the pins and the supply straps, which lie inside the abstract's whole-layer obstructions, was not tried.
 * SRAM timing rests on typical-only models derated by 10%, so every figure that passes through an SRAM is an estimate. The eight ports compared here start or end at port registers, not at SRAMs.
-* No fresh clone of the release commit was run end to end. Run 27 reused run 26's stages up to the last ECO round, and run 26, the fresh-clone run, is not signed off.
-* ``make views-check-demo`` was run on run 26's views, not on run 27's.
 * The derated libraries were compared with the routed block at the eight ports above only. Their other arcs rest on the same timing in ``flow/views.tcl`` and were not compared one by one.
 * Only OpenSTA has read the late and early libraries together. Whether the SoC's timer takes such a pair, and sets the derates on the model's cell back to 1, was not tried.
 * Each output table is tilted by one slope, fitted with no load and with 23.04 fF. Loads far above that were not compared with the routed block.

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is named by its commit. Its figures come from one ``make signoff`` in a clone of that commit, which writes the databases, the views and ``runs/signoff.csv`` and runs the project's own checks.
+Each release is named by its commit. Its figures come from one ``make signoff`` in a fresh clone of that commit with ``build/`` empty, which writes the databases, the views and ``runs/signoff.csv`` and runs the project's own checks. Releases 1.0 and 1.1 did not keep to this, as their rows say.
 
 .. list-table::
    :header-rows: 1
@@ -24,3 +24,9 @@ Each release is named by its commit. Its figures come from one ``make signoff`` 
      - SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 29 passed
      - all pass (core clock 316.8 ps insertion, 71.5 ps skew within one view at the slow corner); ``make views-check`` fails on the GDS's empty SRAM cells only
      - run 27's database yes; the commit does not rebuild it (run 28, a fresh clone of ``2c55bb3`` on another machine: -7.2 ps of setup at ``u_spectral.d_sum[20]`` and -5.6 ps of fast-corner hold on extracted parasitics after the ECO's last round, then RSZ-0074 in the last ECO stage, no GDS and no sign-off run)
+   * - 1.2
+     - ``fb8bbab``
+     - 30 (``make signoff`` in a fresh clone of ``fb8bbab`` with ``build/`` empty, end to end; ``runs/29_eco_rebuild.rst``)
+     - SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 29 passed
+     - all pass (core clock 316.9 ps insertion, 71.7 ps skew within one view at the slow corner; setup +9.8 ps, hold +5.3 ps); ``make views-check`` fails on the GDS's empty SRAM cells only
+     - yes

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it, and runs 21, 23 and 24 those of their ECO stage alone. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c, 29 and 30 give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it, and runs 21, 23 and 24 those of their ECO stage alone. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +336,28 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - not read
      - not read
      - this table and the release table; no log of it is kept here
+   * - 29
+     - ``df7c262`` (first ECO round) and ``fb8bbab`` (last), on run 26's routed database
+     - both ECO rounds and two closing passes (0 markers each), then ``signoff run --only timing``
+     - +10.0 (sign-off +10.0)
+     - 0.0
+     - +5.3 (fast, both modes, sign-off)
+     - 0
+     - 0
+     - not read
+     - not read
+     - ``29_eco_rebuild.rst``
+   * - 30
+     - ``fb8bbab``, fresh clone, ``build/`` empty (release 1.2)
+     - ``make signoff`` end to end: both ECO rounds and one closing pass (0 markers each), GDS, views, whole sign-off run (SIGNOFF PASS, 28 passed) and the project's checks (all pass; the views check fails on the GDS's empty SRAM cells only)
+     - +9.8 (sign-off +9.8)
+     - 0.0
+     - +5.3 (fast, both modes, sign-off)
+     - 0
+     - 0
+     - 10,833
+     - 66,272 with the clock trees and hold buffers
+     - ``29_eco_rebuild.rst``
 
 Core clock figures
 ------------------
