@@ -21,7 +21,7 @@ The stop was reproduced on run 26's database of the ECO's last round, the input 
    [INFO RSZ-0100] Repair move sequence: UnbufferMove
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_spectral.read_word\[81\]$_DFF_P_/QN' and net '_011395_' at grid (181545, 17385): found route to 1 pins, expected 2
 
-Net ``_011395_`` joins the QN of ``read_word[81]`` to the SI of ``read_word[82]`` and to ``place4799/A``, a buffer on the path into ``d_sum[20]``. Its pins and their places were the same in run 26's databases from the route stage to the last fix stage's output, so neither the scan mending, a pin swap nor a size change left its routes short there. On a routed design ``repair_timing`` takes the routed parasitics as its source, and buffer removal then builds the driver's tree from the global router's routes, which the router rebuilds from the guides stored in the database when the database is read back. The stored guides of ``_011395_`` hold M1 only in the gcell below the QN pin's centre and none at the SI pin; why the tree built from them misses a load was not traced further. A ``global_route`` before the move routed nothing on the routed database and the stop stayed. With the stored guides cleared first, the router took its routes from the routed wires and the same move ran (9 threshold-voltage swaps, 1 pin swap). Clearing the guides was not taken into the flow, because the nets that the ECO takes up around a changed cell would then reach the detailed router without guides. The ECO now removes no buffer on the routed database (``-skip_buffer_removal``), as it already inserts none.
+Net ``_011395_`` joins the QN of ``read_word[81]`` to the SI of ``read_word[82]`` and to ``place4799/A``, a buffer on the path into ``d_sum[20]``. Its pins and their places were the same in run 26's databases from the route stage to the last fix stage's output, so neither the scan mending, a pin swap nor a size change left its routes short there. On a routed design ``repair_timing`` takes the routed parasitics as its source, and buffer removal then builds the driver's tree from the global router's routes, which the router rebuilds from the guides stored in the database when the database is read back. The stored guides of ``_011395_`` hold M1 only in the gcell below the QN pin's centre and none at the SI pin; why the tree built from them misses a load was not traced further. A ``global_route`` before the move printed nothing on the routed database, and the stop stayed. With the stored guides cleared first (``grt::clear_route_guides``), ``global_route`` routed no net (``Routed nets: 0``) while the router still held routes for the design, presumably taken from the routed wires, and the same move ran (9 threshold-voltage swaps, 1 pin swap). Clearing the guides was not taken into the flow, because the nets that the ECO takes up around a changed cell would then reach the detailed router without guides. The ECO now removes no buffer on the routed database (``-skip_buffer_removal``), as it already inserts none.
 
 The ECO stages
 --------------
