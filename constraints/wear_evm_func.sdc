@@ -18,9 +18,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the sram models have only a typical view, so they take twice the derate
+# The sram models have only a typical view, so they take twice the derate on
+# their delays and on their setup and hold checks. Check arcs take only a
+# -cell_check derate, whose late factor scales setup and early factor hold.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
 
 # board drivers and loads
 # The block's timing model is written without the driver, which would

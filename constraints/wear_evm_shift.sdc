@@ -13,9 +13,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the sram models have only a typical view, so they take twice the derate
+# The sram models have only a typical view, so they take twice the derate on
+# their delays and on their setup and hold checks. Check arcs take only a
+# -cell_check derate, whose late factor scales setup and early factor hold.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
 
 # board drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
