@@ -95,7 +95,7 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - T1
      - Found by the testbench, not by a review. A ring reset that cut a twiddle write held by a transform left the register file waiting for the transform, so the next request went unanswered for up to 4,060 ring cycles against the 16 that the interface allows.
      - moderate
-     - The held write is dropped when the ring withdraws its request, and the host repeats it as for any request lost to a ring reset. This change to the interface has had no independent review.
+     - The held write is dropped when the ring withdraws its request, and the host repeats it. This change to the interface has had no independent review.
      - ``linear``
 
 Review of the changes after the plan

@@ -60,7 +60,7 @@ Each domain has its own active-low reset pin. A pin may be asserted at any time 
      - the lane searches for block lock again
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (32 ns)
-     - ``ring_out_valid`` low, the configuration kept, a request in flight lost
+     - ``ring_out_valid`` low, the configuration kept, a request in flight lost or carried out without a response (see Register ring)
      - the node waits for a cycle with ``ring_in_valid`` low before it takes a header
 
 The minimum lengths cover the observation of each reset by the far domains (specification, Release path, under Reset lengths). The restart handshake ends at most about 11 lane cycles and 6 core cycles after the last reset pin rises, and the first release then needs a strobe with ``CONTROL.ENABLE`` set and every lane aligned. Until its domain leaves reset, the block ignores ``ref_valid``, ``mf_strobe``, ``res_ready``, ring words and lane blocks. A release made after a reset has the same five-cycle latency as any other (interface, Release and egress).
@@ -158,7 +158,7 @@ At the release point the newest reference sample written into the block must lie
 Register ring
 -------------
 
-Only one request may be outstanding on the whole ring. With both blocks on one ring, the host sends the next request to either block only after the response to the last one has come back. Each block answers within 16 ring cycles of the request's last word, except a write to the twiddle window during a transform, which is answered when the transform ends. A transform takes about 49,300 core cycles (specification, Spectral unit), so the host's time-out for such a write must exceed 46.4 us. A ring reset loses a request in flight without a response, and the host then repeats it. The first node after the host takes hop count 1 and the second hop count 2 (interface, Register ring). A second request while one is outstanding is passed over without a response.
+Only one request may be outstanding on the whole ring. With both blocks on one ring, the host sends the next request to either block only after the response to the last one has come back. Each block answers within 16 ring cycles of the request's last word, except a write to part 7 of the twiddle window during a transform, which is answered when the transform ends. A transform takes about 49,300 core cycles (specification, Spectral unit), so the host's time-out for such a write must exceed 46.4 us. At a ring reset a request in flight may be lost, or may have taken effect without a response. The host repeats a read, or a write to a plain register. Before it repeats a write to ``MATRIX_STATUS``, ``STATUS`` or ``REFUSED_COUNT``, or a capture command, it reads back what the write would have changed to see whether it landed: ``MATRIX_STATUS`` and ``STATE`` bit 8 for a ``MATRIX_STATUS`` write, ``STATUS`` or ``REFUSED_COUNT`` for a write to that register, and ``STATE`` bit 6 for a capture command. The first node after the host takes hop count 1 and the second hop count 2 (interface, Register ring). A second request while one is outstanding is passed over without a response.
 
 Supplies and power
 ------------------

@@ -34,13 +34,13 @@ Every clock domain has its own active-low reset pin. Each pin may be asserted at
      - What it clears
    * - ``core_rst_n``
      - 36 ``core_clk`` cycles (33.9 ns)
-     - every core register and the configuration, which returns to its reset values. The release is dropped, all four lane buffers are flushed on both sides, a capture, transform or batch in progress is abandoned, and the result port empties.
+     - every core register and the configuration, which returns to its reset values. The release is dropped, all four lane buffers are flushed on both sides, a capture, transform or batch in progress is abandoned, and the result port empties. The twiddle table is kept. A write answered while the reset is being synchronized may be cleared by it, so the host writes the configuration again after each core reset.
    * - ``lane_rst_nN``
      - 4 ``lane_rclkN`` cycles (32.6 ns)
      - lane N's block lock, multiblock alignment and write pointer. The core sees the reset within three core cycles and drops the release, which flushes all four buffers.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (32 ns)
-     - the ring node only. The configuration stays in force. A request in flight may be lost, so the host must repeat any request that has had no response.
+     - the ring node only. The configuration stays in force. A packet that the node is passing may leave cut short, and no node takes a request from a packet of fewer than three words. A request in flight may be lost, or may have taken effect without a response. The host repeats a read, or a write to a plain register. Before it repeats a write to ``MATRIX_STATUS``, ``STATUS`` or ``REFUSED_COUNT``, or a capture command, it reads back what the write would have changed to see whether it landed: ``MATRIX_STATUS`` and ``STATE`` bit 8 for a ``MATRIX_STATUS`` write, ``STATUS`` or ``REFUSED_COUNT`` for a write to that register, and ``STATE`` bit 6 for a capture command.
 
 The minimum lengths cover the far domains' observation of the reset. A core reset must be seen by every lane domain and by the ring domain through three flip-flop stages of their clocks (24.4 ns at the slowest), and a lane reset must outlast its own synchronizer and the lane's three-stage observation by the core. The pins may be released in any order and at any time relative to each other.
 
@@ -224,7 +224,7 @@ Each lane carries one 64b/66b block on every rising edge of its clock. The paylo
 
 A multiblock is 32 blocks (256 samples over the four lanes). Its last block carries header 10 and every other block header 01. The payload is used whatever the header.
 
-A lane reaches block lock after 32 consecutive valid headers and loses it after 4 consecutive invalid headers. Once locked, it takes the first header 10 as the end of a multiblock and is then aligned. From then on it expects header 10 on exactly every 32nd block. A 10 anywhere else, or a 01 where the 10 is expected, is an alignment error. An invalid header where the 10 is expected counts only toward the loss of lock. An alignment error or a loss of lock sets the lane back to searching for lock, which drops the release.
+A lane reaches block lock after 32 consecutive valid headers and loses it after 4 consecutive invalid headers. Once locked, it takes the first header 10 as the end of a multiblock and is then aligned. The 32 headers are counted from the block after the last invalid header or alignment error, and the first 10 is looked for from the block after the one that completes them. From then on it expects header 10 on exactly every 32nd block. A 10 anywhere else, or a 01 where the 10 is expected, is an alignment error. An invalid header where the 10 is expected counts only toward the loss of lock. An alignment error or a loss of lock sets the lane back to searching for lock, which drops the release.
 
 Release and egress
 ------------------
@@ -235,7 +235,7 @@ Arm
    After a reset or a release drop, and once the restart handshake of the buffers has ended, the block waits until ``CONTROL.ENABLE`` is 1 and all four lanes are aligned. The next ``mf_strobe`` then starts two counters: the arm delay (``ARM_DELAY``) and the release delay (``RELEASE_DELAY``), both in core cycles. When the arm delay expires, all four lanes are armed together. Each armed lane starts writing at its first multiblock boundary after it sees the arm, so the first block of a multiblock lands in entry 0 of every buffer. Arming reaches a lane through a synchronizer with an uncertainty of one lane clock, so ``ARM_DELAY`` must place the arm at least two lane clocks away from every lane's multiblock boundary.
 
 Release point
-   The release point is the core cycle in which the strobe that armed the lanes is seen at the pin plus ``RELEASE_DELAY`` cycles. At the release point each lane's fill is read from its synchronized write pointer. If every fill lies between 2 and 6 words and the reference phase is known (see Reference pairing), the lanes are released. Otherwise the release is refused: ``REFUSED_COUNT`` is incremented, ``STATUS.RELEASE_REFUSED`` is set, the buffers are flushed, and the block waits for the next strobe to arm again. The fills read at the last release point, refused or not, are in ``LANE_FILL``. A block is written into its lane's buffer one lane clock after the edge that presents it at the pin.
+   The release point is the core cycle in which the strobe that armed the lanes is seen at the pin plus ``RELEASE_DELAY`` cycles. At the release point each lane's fill is read from its synchronized write pointer. If every fill lies between 2 and 6 words and the reference phase is known (see Reference pairing), the lanes are released. Otherwise the release is refused: ``REFUSED_COUNT`` is incremented, ``STATUS.RELEASE_REFUSED`` is set, the buffers are flushed, and the block waits for the next strobe to arm again. A fill that reaches 8 between the arm and the release point sets ``STATUS.LANE_OVERFLOW``, and the release point refuses. The fills read at the last release point, refused or not, are in ``LANE_FILL``. A block is written into its lane's buffer one lane clock after the edge that presents it at the pin.
 
 Window
    A lane's write appears in the core's fill three core cycles after the lane clock edge that writes it, at most. With lane N's first write (entry 0) at time T_N, the fill at the release point R lies between 2 and 6 when R lies between T_N plus one block time plus three core cycles and T_N plus six block times. For all lanes the release point must therefore fall after the latest lane's first write by at least one block time and three core cycles, and before the earliest lane's first write plus six block times. At a lane-to-lane skew of two blocks the window is three block times less three core cycles, about 23 core cycles, wide. The integrator places the release point in its middle with ``RELEASE_DELAY``.
@@ -244,16 +244,16 @@ Latency
    The first aligned sample leaves at the egress pins exactly five core cycles after the release point. Counting the cycle that contains the strobe at the pin as cycle 0, the first ``egr_valid`` is high in cycle ``RELEASE_DELAY`` + 5. This holds for every lane skew up to two blocks and after every reset.
 
 Cadence
-   After release the egress cadence is fixed. A phase accumulator adds ``CADENCE_STEP`` (49,152) modulo ``CADENCE_MODULUS`` (53,125) in every core cycle, and each wrap is one egress sample. Numbering the cycle of the first ``egr_valid`` as cycle 0, sample n leaves in cycle ceil(n x ``CADENCE_MODULUS`` / ``CADENCE_STEP``). With the reset values the pattern starts 1, 0, 1, 1, 1. Feedback samples leave in lane order: sample s of each group of eight comes from lane s / 2, upper half first. The first sample is sample 0 of entry 0, that is the first sample of a multiblock.
+   After release the egress cadence is fixed. A phase accumulator adds ``CADENCE_STEP`` (49,152) modulo ``CADENCE_MODULUS`` (53,125) in every core cycle, and each wrap is one egress sample. Numbering the cycle of the first ``egr_valid`` as cycle 0, sample n leaves in cycle ceil(n x ``CADENCE_MODULUS`` / ``CADENCE_STEP``). With the reset values the pattern starts 1, 0, 1, 1, 1. Feedback samples leave in lane order: sample s of each group of eight comes from lane s / 2, upper half first. The first sample is sample 0 of entry 0, that is the first sample of a multiblock. ``CADENCE_STEP`` must be below ``CADENCE_MODULUS``, and while the lanes are released ``CADENCE_MODULUS`` may only be raised.
 
 Later strobes
    A strobe after the release restarts nothing. At each later strobe's release point the number of samples that the cadence has released since the release point (counted where the samples are read from the buffers, four or five samples ahead of the pins) is compared with a multiple of 256. A difference of more than two samples sets ``STATUS.STROBE_PHASE``. The strobe period must therefore be a whole number of multiblocks.
 
 Release drop
-   A core reset, a lane reset, a loss of lock or alignment on any lane, a buffer overflow (a lane's fill, as the core sees it, reaches 8), a buffer underflow (a word is due while a lane's fill is 0), a refused release, or ``CONTROL.ENABLE`` written to 0 drops the release. ``egr_valid`` goes low at once and stays low until the next release. ``STATUS.RELEASE_DROPPED`` is set for every drop after a release, and the cause has its own bit where there is one. A lane's own reset does not set ``STATUS.LOCK_LOST``. All four buffers are flushed on both sides by the restart handshake. Every lane then waits for a new arm, and the batch and capture in progress are abandoned (see below).
+   A core reset, a lane reset, a loss of lock or alignment on any lane, a buffer overflow after the release (a lane's fill, as the core sees it, reaches 8), a buffer underflow (a word is due while a lane's fill is 0), a refused release, or ``CONTROL.ENABLE`` written to 0 drops the release. ``egr_valid`` goes low at once and stays low until the next release. ``STATUS.RELEASE_DROPPED`` is set for every drop after a release, and the cause has its own bit where there is one. A lane's own reset does not set ``STATUS.LOCK_LOST``. All four buffers are flushed on both sides by the restart handshake. Every lane then waits for a new arm. A drop of a release that had been made abandons the batch and capture in progress (see below).
 
 Restart handshake
-   A side in reset would send a pointer that jumps to zero. Each side therefore ignores the other side's pointer from the first synchronized sign of the other side's reset. The core then asserts a flush to all four lanes, each lane sets its write pointer to zero, stops writing and acknowledges, and when all four acknowledgements and zero write pointers are seen the core withdraws the flush and waits for the acknowledgements to fall. Only then can a strobe arm the lanes. The handshake ends at most about 11 lane cycles and 6 core cycles after the last reset pin rises.
+   A side in reset would send a pointer that jumps to zero. Each side therefore ignores the other side's pointer from the first synchronized sign of the other side's reset. The core then asserts a flush to all four lanes, each lane sets its write pointer to zero, stops writing and acknowledges, and when all four acknowledgements and zero write pointers are seen the core withdraws the flush and waits for the acknowledgements to fall. Only then can a strobe arm the lanes. The handshake ends at most about 11 lane cycles and 6 core cycles after the drop or after the last reset pin rises.
 
 Reference pairing
    Reference samples are written into a 72-entry delay buffer on every ``ref_valid`` and read on every egress sample. Each reference sample has a multiframe phase, 0 for a sample marked by ``ref_frame`` and one more (modulo 256) for each following sample. Feedback sample 0 after a release is the first sample of a multiframe, and it is paired with the reference sample whose phase is 256 - ``REF_OFFSET`` (modulo 256), that is ``REF_OFFSET`` samples before a multiframe start. Feedback sample n is paired with the reference sample n places after that one. At the release point the newest reference sample written must be between 0 and 64 samples after the paired one, otherwise ``STATUS.REF_WINDOW`` is set and the pairing is undefined. Because writes follow ``ref_valid`` and reads follow the cadence, the distance between them moves by up to two samples. A read of an entry not yet written, or a write over an entry not yet read, sets ``STATUS.REF_DISTANCE``.
@@ -261,7 +261,7 @@ Reference pairing
    The phase is known only after a ``ref_frame`` has been written since the last core reset. Until then no sample has a defined phase, so a release point reached before the first marked sample is refused, and ``STATUS.REF_WINDOW`` is set together with ``STATUS.RELEASE_REFUSED``. The phase stays known through release drops and lane or ring resets.
 
 Egress port
-   ``egr_valid``, ``egr_fb`` and ``egr_ref`` change only at a core clock edge and have no back-pressure. When ``egr_valid`` is low, ``egr_fb`` and ``egr_ref`` hold their last values.
+   ``egr_valid``, ``egr_fb`` and ``egr_ref`` change only at a core clock edge and have no back-pressure. When ``egr_valid`` is low, ``egr_fb`` and ``egr_ref`` hold their last values, except that they may change once as the core enters reset.
 
 Correlation
 -----------
@@ -278,14 +278,14 @@ Samples before the release count as zero for the taps of samples n - 1 and n - 2
 
 A batch gives 55 terms. Terms 0 to 44 are sum conj(vi) vj over the batch for 0 <= i <= j <= 8, numbered row by row ((0,0), (0,1) ... (0,8), (1,1) ... (8,8)). Terms 45 to 53 are sum conj(vi) v9 for i = 0 to 8, and term 54 is sum conj(v9) v9. conj(a) b is (ar br + ai bi) + j(ar bi - ai br), computed exactly.
 
-The matrix store has two banks of 128 words of 64 bits. Term t is held as a two's complement sum in word 2t (real) and word 2t + 1 (imaginary). Words 110 to 127 are never written. The active bank accumulates every batch. After ``BATCH_COUNT`` batches since the last swap, at the end of a batch, the banks swap if ``MATRIX_STATUS.READY`` is 0, and ``MATRIX_STATUS.READY`` is then set. While it is 1, the array goes on accumulating into the active bank and the swap waits for the end of the first batch after the host clears it. The first batch after a core reset or a swap writes its sums instead of adding them. A release drop does not change the count of batches since the last swap. The idle bank is readable through the matrix window, and since a swap needs ``MATRIX_STATUS.READY`` cleared by the host, a readout between setting and clearing it never spans a swap. ``BATCH_CYCLES`` gives the core cycles of the last batch from its first basis read to its last matrix write.
+The matrix store has two banks of 128 words of 64 bits. Term t is held as a two's complement sum in word 2t (real) and word 2t + 1 (imaginary). Words 110 to 127 are never written. The active bank accumulates every batch. After ``BATCH_COUNT`` batches since the last swap, at the end of a batch, the banks swap if ``MATRIX_STATUS.READY`` is 0, and ``MATRIX_STATUS.READY`` is then set. While it is 1, the array goes on accumulating into the active bank and the swap waits for the first batch end after the host clears it. The first batch after a core reset or a swap writes its sums instead of adding them. A release drop does not change the count of batches since the last swap. The idle bank is readable through the matrix window, and since a swap needs ``MATRIX_STATUS.READY`` cleared by the host, a readout between setting and clearing it never spans a swap. ``BATCH_CYCLES`` gives the core cycles of the last batch from its first basis read to its last matrix write.
 
 Capture, transform and results
 ------------------------------
 
 Writing 1 to ``CONTROL.CAPTURE`` is a capture command. It is ignored, and sets ``STATUS.COMMAND_IGNORED``, while a capture, transform or result readout is in progress.
 
-Both aligned streams are decimated by 8 in three halfband stages. The decimators restart at each release with zero history. Counting aligned samples from 0 at the release, decimated sample k is produced when input sample 8k + 7 arrives. After a command the capture waits for the first aligned reference sample marked by ``ref_symbol``. If that is input sample m, the capture takes decimated samples k0 to k0 + 4,095 of both streams with k0 = floor(m / 8) + ``CAPTURE_OFFSET``. Decimated sample k is formed from aligned samples 8k - 75 to 8k + 7 and is centred on sample 8k - 34. ``CAPTURE_OFFSET`` must place the inputs of every captured sample inside the marked symbol, cyclic prefix included. A symbol is 4,096 decimated samples plus a 288-sample cyclic prefix, so it covers aligned samples m to m + 35,071. The capture takes inputs 8k0 - 75 to 8k0 + 32,767, which is 32,843 samples and more than the 32,768 of a symbol without its prefix. For every value of m mod 8 the rule holds when ``CAPTURE_OFFSET`` is from 11 to 288. A release drop while the capture waits or runs aborts it and sets ``STATUS.CAPTURE_ABORTED``. A new command is then needed.
+Both aligned streams are decimated by 8 in three halfband stages. The decimators restart at each release with zero history. Counting aligned samples from 0 at the release, decimated sample k is produced when input sample 8k + 7 arrives. After a command the capture waits for the first aligned reference sample marked by ``ref_symbol``. If that is input sample m, the capture takes decimated samples k0 to k0 + 4,095 of both streams with k0 = floor(m / 8) + ``CAPTURE_OFFSET``. ``CAPTURE_OFFSET`` is taken when the marked sample arrives. Decimated sample k is formed from aligned samples 8k - 75 to 8k + 7 and is centred on sample 8k - 34. ``CAPTURE_OFFSET`` must place the inputs of every captured sample inside the marked symbol, cyclic prefix included. A symbol is 4,096 decimated samples plus a 288-sample cyclic prefix, so it covers aligned samples m to m + 35,071. The capture takes inputs 8k0 - 75 to 8k0 + 32,767, which is 32,843 samples and more than the 32,768 of a symbol without its prefix. For every value of m mod 8 the rule holds when ``CAPTURE_OFFSET`` is from 11 to 288. A release drop while the capture waits or runs aborts it and sets ``STATUS.CAPTURE_ABORTED``, and a new command is then needed. A command while the lanes are not released waits for the next release, and a refusal or drop cause before that release does not abort it.
 
 The halfband stages use these coefficients. Each stage forms y[k] = sum h[t] x[2k + 1 - t] over its taps, shifts the sum right arithmetically, and clamps the result to 19 bits.
 
@@ -352,14 +352,14 @@ The ring carries 16-bit words on ``ring_clk``. A packet is exactly three words o
 
 Every node passes a word on one ``ring_clk`` cycle after it receives it. A request with hop count 1 is taken by the node, and a request with a larger count is passed on with the count less one. Responses, and requests with hop count 0, are passed on unchanged. The host sends hop count 1 for the first node of the chain, 2 for the second, and so on.
 
-The node answers every request it takes with one response packet of hop count 0: type 2 with the register's value after the access (the read data, or the value written), or type 3 with data 0 when the core is in reset. A write takes effect in the core before its response leaves. Only one request may be outstanding on the whole ring: the host sends the next request only after the response to the last one has come back. The node's response leaves only in a cycle in which it is not passing a packet. A packet that arrives while a response leaves waits in a four-word buffer and is passed on in order after it.
+The node answers every request it takes with one response packet of hop count 0: type 2 with the register's value after the access (the read data, or the register's content after the write), or type 3 with data 0 when the core is in reset. A write takes effect in the core before its response leaves. Only one request may be outstanding on the whole ring: the host sends the next request only after the response to the last one has come back. The node's response leaves only in a cycle in which it is not passing a packet. A packet that arrives while a response leaves waits in a four-word buffer and is passed on in order after it.
 
-A response leaves within 16 ring cycles of the request's last word, except for a write to the twiddle window while a transform runs, whose response waits until the transform ends.
+A response leaves within 16 ring cycles of the request's last word, except for a write to part 7 of the twiddle window while a transform runs, whose response waits until the transform ends.
 
 Registers
 ---------
 
-All registers are 16 bits wide and live in the core domain, in one copy. A ring write reaches them by a request-acknowledge handshake, and a ring read returns the core's own value. Unmapped addresses read 0 and ignore writes, with a response of type 2. Sticky bits are cleared by writing 1.
+All registers are 16 bits wide and live in the core domain, in one copy. A ring write reaches them by a request-acknowledge handshake, and a ring read returns the core's own value. Bits outside a register's field read 0 and ignore writes. Unmapped addresses read 0 and ignore writes, with a response of type 2. Sticky bits are cleared by writing 1.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,7 @@ All registers are 16 bits wide and live in the core domain, in one copy. A ring 
      - ``RESULT_SHIFT``
      - read, write
      - 0
-     - bits 5:0, right shift of both results
+     - bits 5:0, right shift of both results. A write during a transform or result readout takes effect from a result that is not defined
    * - 0x0009
      - ``BATCH_COUNT``
      - read, write
@@ -529,8 +529,8 @@ Requests that meet
    * - Case
      - Outcome
    * - ring write to a register while the core uses it
-     - the new value takes effect in the cycle the handshake delivers it. A write to ``RELEASE_DELAY`` or ``ARM_DELAY`` while the counters run changes the running comparison
-   * - twiddle write during a transform
+     - the new value takes effect in the cycle the handshake delivers it. A write to ``RELEASE_DELAY`` or ``ARM_DELAY`` while the counters run changes the running comparison. A value that the count has passed is met when the 10-bit count comes round to it again, 1,024 cycles after passing it
+   * - write to part 7 of the twiddle window during a transform
      - held until the transform ends, then written, then answered
    * - ring reset while a twiddle write is held
      - the write is dropped and never answered, and the next request is answered within the usual 16 ring cycles. The host repeats the write

@@ -160,7 +160,7 @@ Arm
 Restart handshake
    The core side runs a four-phase handshake after every core reset and release drop. It raises the flush, waits until all four lanes acknowledge and all four synchronized write pointers are zero, lowers the flush, and waits until all acknowledgements fall. The lanes are then idle with zero pointers and wait for the arm. A lane in reset cannot acknowledge, so the handshake completes only after the last reset ends.
 
-   The core side has five states: FLUSH (the reset state, flush raised), DRAIN, WAIT, ARMING and RELEASED. FLUSH goes to DRAIN when no lane reset is seen and all acknowledgements are high with zero pointers, DRAIN to WAIT when all acknowledgements are low, and WAIT to ARMING at a strobe with ``ENABLE`` set and every lane aligned. ARMING raises the arm ``ARM_DELAY`` + 2 cycles after the strobe is at the pin and decides at the release point. A lane reset, a loss of alignment or ``ENABLE`` at 0 sends ARMING or RELEASED back to FLUSH, and so do a fill of 8 or more, a lane's overflow level and an underflow in RELEASED. After the last reset pin rises the handshake takes at most about 11 lane cycles and 6 core cycles.
+   The core side has five states: FLUSH (the reset state, flush raised), DRAIN, WAIT, ARMING and RELEASED. FLUSH goes to DRAIN when no lane reset is seen and all acknowledgements are high with zero pointers, DRAIN to WAIT when all acknowledgements are low, and WAIT to ARMING at a strobe with ``ENABLE`` set and every lane aligned. ARMING raises the arm ``ARM_DELAY`` + 2 cycles after the strobe is at the pin and decides at the release point. A lane reset, a loss of alignment or ``ENABLE`` at 0 sends ARMING or RELEASED back to FLUSH, and in RELEASED so do a fill of 8 or more, a lane's overflow level and an underflow. After a drop, or after the last reset pin rises, the handshake takes at most about 11 lane cycles and 6 core cycles.
 
    A side in reset would send a pointer that jumps to zero, and a Gray synchronizer can capture any mixture of old and new bits across such a jump. Each side therefore ignores the other side's pointer from the first synchronized sign of the other side's reset. The core synchronizes each lane's reset pin with two core flops, which takes at most three core cycles (2.8 ns). The lane's own pointer can change no sooner than its own reset synchronizer releases, two lane cycles (16.3 ns) after the pin, so the core always sees the reset first. The lane sees a core reset through two lane flops, up to 24.4 ns, while the core's read pointer jumps within three core cycles. A lane may therefore see a mixed read pointer before it sees the reset. The read pointer serves only the lane's overflow detection, and the lane's overflow level is cleared by the handshake that the core runs after its reset, so the mixed value leaves no trace in the status.
 
