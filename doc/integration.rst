@@ -438,7 +438,7 @@ What was not checked
 * The model was compared at eight ports in the functional mode only. There is no model of the shift mode and no typical corner.
 * The fast SPEF carries the same parasitics as the slow one, so no minimum-RC case was timed.
 * Whether the SoC's router reaches the pins and the supply straps, which lie inside the abstract's whole-layer obstructions, was not tried.
-* SRAM timing rests on typical-only models derated by 10%, so every figure that passes through an SRAM is an estimate. The eight ports compared here start or end at port registers, not at SRAMs.
+* SRAM timing rests on typical-only models whose delays and setup and hold checks are derated by 10%, so every figure that passes through an SRAM is an estimate. The eight ports compared here start or end at port registers, not at SRAMs.
 * The derated libraries were compared with the routed block at the eight ports above only. Their other arcs rest on the same timing in ``flow/views.tcl`` and were not compared one by one.
 * Only OpenSTA has read the late and early libraries together. Whether the SoC's timer takes such a pair, and sets the derates on the model's cell back to 1, was not tried.
 * Each output table is tilted by one slope, fitted with no load and with 23.04 fF. Loads far above that were not compared with the routed block.

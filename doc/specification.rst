@@ -386,7 +386,7 @@ After detailed routing the ECO stage mends the early residue on the extracted ro
 Timing budget
 -------------
 
-At the slow corner (0.63 V, 100 C) the core period of 941.2 ps loses 30 ps to setup uncertainty and about 47 ps to the 5% derate on data and clock, and clock-to-output and setup of a flop take about 100 ps. That leaves about 720 ps of logic and wire for a stage between neighbouring registers, and about 630 ps between registers at opposite ends of the tree. The SRAM models are typical-only and are derated by 10%, so their 218 ps clock-to-output becomes about 240 ps, and every SRAM output is registered beside the macro. Multipliers of 12 x 12 and wider take two or three stages.
+At the slow corner (0.63 V, 100 C) the core period of 941.2 ps loses 30 ps to setup uncertainty and about 47 ps to the 5% derate on data and clock, and clock-to-output and setup of a flop take about 100 ps. That leaves about 720 ps of logic and wire for a stage between neighbouring registers, and about 630 ps between registers at opposite ends of the tree. The SRAM models are typical-only and are derated by 10% on their delays and on their checks, so their 218 ps clock-to-output becomes about 240 ps and their 50 ps setup and hold become 55 ps, and every SRAM output is registered beside the macro. Multipliers of 12 x 12 and wider take two or three stages.
 
 For static IR drop the SRAMs add 4 mW each (2048 x 39), 3 mW (256 x 128 and 64 x 256) and 1.5 mW each (128 x 64), 25 mW in all. The drop must stay within 3% of the supply on each rail. The sign-off command adds each of these figures to the power that the SRAM's own Liberty view gives at the workload's activity, about 3.0 mW an instance, so its drop analysis carries about 49 mW of SRAM power instead of 25 mW, and the drop that it reports is pessimistic. SLVT cells must stay within 28% of all cells.
 
