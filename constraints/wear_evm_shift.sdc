@@ -42,6 +42,6 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # first stages are not among them, so that the reset ports keep their hold.
 # scripts/shift_exceptions.tcl shows, on the layout, that each pin matched
 # here is the D pin of a scan flop whose SE net is scan_en.
-set shift_unused_d [get_pins {*_seen_sync.meta*/D *_pointer_sync.meta*/D *u_arm_sync.meta*/D *u_flush_sync.meta*/D *u_flush_ack_sync.meta*/D *u_aligned_sync.meta*/D *u_overflow_sync.meta*/D *u_request_sync.meta*/D *u_acknowledge_sync.meta*/D u_release.word*/D u_registers.access_*/D u_ring.response_data*/D}]
+set shift_unused_d [get_pins {*_seen_sync.meta*/D *_pointer_sync.meta*/D *u_arm_sync.meta*/D *u_flush_sync.meta*/D *u_flush_ack_sync.meta*/D *u_locked_sync.meta*/D *u_aligned_sync.meta*/D *u_overflow_sync.meta*/D *u_request_sync.meta*/D *u_acknowledge_sync.meta*/D u_release.word*/D u_registers.access_*/D u_ring.response_data*/D}]
 # D pins of the crossings' capture flops, hold only
 set_false_path -hold -to $shift_unused_d

@@ -8,6 +8,7 @@ module lane_ingress (
   input  logic         arm,
   output logic [3:0]   write_pointer_gray,
   output logic         flush_ack,
+  output logic         locked,
   output logic         aligned,
   output logic         overflow,
   output logic [511:0] entries,
@@ -74,7 +75,6 @@ module lane_ingress (
   logic       header_valid;
   logic       header_marker;
   logic       header_data;
-  logic       locked;
   logic [4:0] valid_count;
   logic [1:0] invalid_count;
   logic [4:0] block_index;

@@ -7,6 +7,7 @@ module release_unpack
   input  logic [LANES-1:0][3:0]   write_pointer_gray,
   input  logic [LANES-1:0][511:0] entries,
   input  logic [LANES-1:0]        lane_flush_ack,
+  input  logic [LANES-1:0]        lane_locked,
   input  logic [LANES-1:0]        lane_aligned,
   input  logic [LANES-1:0]        lane_overflow,
   output logic [LANES-1:0][3:0]   read_pointer_gray,
@@ -58,6 +59,7 @@ module release_unpack
   // lane read sides
   logic [LANES-1:0]       lane_running;
   logic [LANES-1:0]       ack_seen;
+  logic [LANES-1:0]       locked_seen;
   logic [LANES-1:0]       aligned_seen;
   logic [LANES-1:0]       overflow_seen;
   logic [LANES-1:0]       pointer_zero;
@@ -92,6 +94,13 @@ module release_unpack
       .reset    (reset),
       .async_in (lane_flush_ack[lane]),
       .sync_out (ack_seen[lane])
+    );
+
+    synchronizer u_locked_sync (
+      .clk      (clk),
+      .reset    (reset),
+      .async_in (lane_locked[lane]),
+      .sync_out (locked_seen[lane])
     );
 
     synchronizer u_aligned_sync (
@@ -210,6 +219,7 @@ module release_unpack
   // with the carries between them held over to the next cycle, because a 17-bit carry chain does not
   // fit the period. Both possible next values are formed, and the sign selects one through and-or
   // gates so that synthesis does not merge the two adders behind a multiplexer.
+  logic [15:0] step;
   logic [16:0] step_minus_modulus;
   logic [5:0]  phase_low;
   logic [5:0]  phase_middle;
@@ -232,9 +242,9 @@ module release_unpack
 
   assign wrap = phase_high + {4'd0, carry_middle} + {4'd0, carry_low && (&phase_middle)} < 5'd16;
 
-  assign step_low_sum = {1'b0, phase_low} + {1'b0, cadence_step[5:0]};
-  assign step_middle_sum = {1'b0, phase_middle} + {1'b0, cadence_step[11:6]} + {6'd0, carry_low};
-  assign step_high_sum = phase_high + {1'b0, cadence_step[15:12]} + {4'd0, carry_middle};
+  assign step_low_sum = {1'b0, phase_low} + {1'b0, step[5:0]};
+  assign step_middle_sum = {1'b0, phase_middle} + {1'b0, step[11:6]} + {6'd0, carry_low};
+  assign step_high_sum = phase_high + {1'b0, step[15:12]} + {4'd0, carry_middle};
 
   assign back_low_sum = {1'b0, phase_low} + {1'b0, step_minus_modulus[5:0]};
   assign back_middle_sum = {1'b0, phase_middle} + {1'b0, step_minus_modulus[11:6]} + {6'd0, carry_low};
@@ -247,14 +257,21 @@ module release_unpack
   assign refuse = decide && !abort && !((&fill_ok) && phase_known);
   assign release_now = decide && !abort && (&fill_ok) && phase_known;
 
-  // a configuration value, so it gets two cycles
-  logic [8:0] step_low;
-  logic [8:0] step_high;
+  // The difference is a configuration value, so it gets two cycles. Its upper bytes and the step
+  // are registered beside the lower byte, so that a write of either register reaches both sums
+  // in the same cycle.
+  logic [15:0] step_taken;
+  logic [7:0]  modulus_high_taken;
+  logic [8:0]  step_low;
+  logic [8:0]  step_high;
 
-  assign step_high = {1'b0, cadence_step[15:8]} + {1'b1, ~cadence_modulus[15:8]} + {8'd0, !step_low[8]};
+  assign step_high = {1'b0, step_taken[15:8]} + {1'b1, ~modulus_high_taken} + {8'd0, !step_low[8]};
 
   always_ff @(posedge clk) begin
+    step_taken <= cadence_step;
+    modulus_high_taken <= cadence_modulus[15:8];
     step_low <= {1'b0, cadence_step[7:0]} - {1'b0, cadence_modulus[7:0]};
+    step <= step_taken;
     step_minus_modulus <= {step_high, step_low[7:0]};
   end
 
@@ -273,16 +290,60 @@ module release_unpack
 end
 
   // later strobes
-  logic       phase_counting;
-  logic       later_strobe;
-  logic       later_decide;
-  logic [1:0] phase_check;
-  logic [7:0] sample_count;
-  logic [7:0] sample_count_offset;
+  // A release point can lie more than three strobe periods after its strobe, so each strobe in
+  // flight counts to its own release point. On the grid at most four are in flight. A strobe that
+  // finds every slot busy is less than a multiblock after another, and sets STROBE_PHASE at once.
+  localparam int CHECK_SLOTS = 4;
+
+  logic                        later_strobe;
+  logic                        later_counted;
+  logic                        later_decide;
+  logic                        slots_full;
+  logic [CHECK_SLOTS-1:0]      slot_busy;
+  logic [CHECK_SLOTS-1:0][9:0] slot_count;
+  logic [CHECK_SLOTS-1:0]      slot_match;
+  logic [CHECK_SLOTS-1:0]      slot_take;
+  logic [1:0]                  phase_check;
+  logic [7:0]                  sample_count;
+  logic [7:0]                  sample_count_offset;
 
   assign later_strobe = state == RELEASED && strobe;
-  assign later_decide = state == RELEASED && ((later_strobe && release_zero) || (phase_counting && release_match));
+  assign later_counted = later_strobe && !release_zero;
+  assign slots_full = &slot_busy;
+  assign later_decide = state == RELEASED && ((later_strobe && release_zero) || (|slot_match));
   assign sample_count_offset = sample_count + 8'd2;
+
+  // lowest free slot
+  always_comb begin
+    logic taken;
+    taken = !later_counted;
+    for (int slot = 0; slot < CHECK_SLOTS; slot++) begin
+      slot_take[slot] = !taken && !slot_busy[slot];
+      taken = taken || !slot_busy[slot];
+    end
+  end
+
+  for (genvar slot = 0; slot < CHECK_SLOTS; slot++) begin : check_slot
+    assign slot_match[slot] = slot_busy[slot] && slot_count[slot] == release_delay;
+
+    always_ff @(posedge clk) begin
+      if (reset || drop) begin
+        slot_busy[slot] <= 1'b0;
+      end else if (slot_take[slot]) begin
+        slot_busy[slot] <= 1'b1;
+      end else if (slot_match[slot]) begin
+        slot_busy[slot] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot_take[slot]) begin
+        slot_count[slot] <= 10'd1;
+      end else if (slot_busy[slot]) begin
+        slot_count[slot] <= slot_count[slot] + 10'd1;
+      end
+    end
+  end
 
   // release state
   always_ff @(posedge clk) begin
@@ -291,7 +352,6 @@ end
       lane_flush <= 1'b1;
       lane_arm <= 1'b0;
       delay_count <= '0;
-      phase_counting <= 1'b0;
       read_count <= '0;
     end else begin
       case (state)
@@ -350,17 +410,6 @@ end
             lane_flush <= 1'b1;
             lane_arm <= 1'b0;
             delay_count <= '0;
-            phase_counting <= 1'b0;
-          end else if (later_strobe) begin
-            delay_count <= 10'd1;
-            phase_counting <= !release_zero;
-          end else if (phase_counting) begin
-            if (release_match) begin
-              delay_count <= '0;
-              phase_counting <= 1'b0;
-            end else begin
-              delay_count <= delay_count + 10'd1;
-            end
           end
         end
         default: begin
@@ -439,11 +488,17 @@ end
 
   // events
   logic [LANES-1:0] overflow_previous;
+  logic [LANES-1:0] locked_previous;
   logic [LANES-1:0] aligned_previous;
+  logic [LANES-1:0] lane_lost;
+
+  // a lane's own reset clears both levels only after the core has seen the reset
+  assign lane_lost = ((locked_previous & ~locked_seen) | (aligned_previous & ~aligned_seen)) & lane_running;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       overflow_previous <= '0;
+      locked_previous <= '0;
       aligned_previous <= '0;
       event_overflow <= 1'b0;
       event_underflow <= 1'b0;
@@ -453,13 +508,14 @@ end
       event_lock_lost <= 1'b0;
     end else begin
       overflow_previous <= lane_full;
+      locked_previous <= locked_seen;
       aligned_previous <= aligned_seen;
       event_overflow <= (state == ARMING || state == RELEASED) && (|(lane_full & ~overflow_previous));
       event_underflow <= state == RELEASED && underflow;
       event_refused <= refuse;
       event_unpaired <= decide && !abort && !phase_known;
-      event_strobe_phase <= phase_check[1] && state == RELEASED && sample_count_offset > 8'd4;
-      event_lock_lost <= |(aligned_previous & ~aligned_seen & lane_running);
+      event_strobe_phase <= (phase_check[1] && state == RELEASED && sample_count_offset > 8'd4) || (later_counted && slots_full && !drop);
+      event_lock_lost <= |lane_lost;
     end
   end
 

@@ -121,6 +121,7 @@ module wear_evm
   logic [LANES-1:0][3:0]   read_pointer_gray;
   logic [LANES-1:0][511:0] buffer_entries;
   logic [LANES-1:0]        lane_flush_ack;
+  logic [LANES-1:0]        lane_locked;
   logic [LANES-1:0]        lane_aligned;
   logic [LANES-1:0]        lane_overflow;
   logic                    lane_flush;
@@ -139,6 +140,7 @@ module wear_evm
       .arm                (lane_arm),
       .write_pointer_gray (write_pointer_gray[lane]),
       .flush_ack          (lane_flush_ack[lane]),
+      .locked             (lane_locked[lane]),
       .aligned            (lane_aligned[lane]),
       .overflow           (lane_overflow[lane]),
       .entries            (buffer_entries[lane])
@@ -162,6 +164,7 @@ module wear_evm
     .write_pointer_gray (write_pointer_gray),
     .entries            (buffer_entries),
     .lane_flush_ack     (lane_flush_ack),
+    .lane_locked        (lane_locked),
     .lane_aligned       (lane_aligned),
     .lane_overflow      (lane_overflow),
     .read_pointer_gray  (read_pointer_gray),

@@ -50,9 +50,9 @@ reason = "Gray pointers of the lane buffers, one synchronizer a bit; synthesis m
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_slice[*].u_ingress.aligned", "lane_slice[*].u_ingress.flush_ack", "lane_slice[*].u_ingress.overflow",
-        "u_release.lane_flush", "u_release.lane_arm"]
-reason = "level flags between the lanes and the release (block lock, flush request and acknowledge, overflow, arm), each held until the far side has answered"
+from = ["lane_slice[*].u_ingress.locked", "lane_slice[*].u_ingress.aligned", "lane_slice[*].u_ingress.flush_ack",
+        "lane_slice[*].u_ingress.overflow", "u_release.lane_flush", "u_release.lane_arm"]
+reason = "level flags between the lanes and the release (block lock and alignment, flush request and acknowledge, overflow, arm), each held until the far side has answered"
 
 [[crossing]]
 scheme = "synchroniser"
