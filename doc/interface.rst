@@ -244,10 +244,10 @@ Latency
    The first aligned sample leaves at the egress pins exactly five core cycles after the release point. Counting the cycle that contains the strobe at the pin as cycle 0, the first ``egr_valid`` is high in cycle ``RELEASE_DELAY`` + 5. This holds for every lane skew up to two blocks and after every reset.
 
 Cadence
-   After release the egress cadence is fixed. A phase accumulator adds ``CADENCE_STEP`` (49,152) modulo ``CADENCE_MODULUS`` (53,125) in every core cycle, and each wrap is one egress sample. Numbering the cycle of the first ``egr_valid`` as cycle 0, sample n leaves in cycle ceil(n x ``CADENCE_MODULUS`` / ``CADENCE_STEP``). With the reset values the pattern starts 1, 0, 1, 1, 1. Feedback samples leave in lane order: sample s of each group of eight comes from lane s / 2, upper half first. The first sample is sample 0 of entry 0, that is the first sample of a multiblock. ``CADENCE_STEP`` must be below ``CADENCE_MODULUS``, and while the lanes are released ``CADENCE_MODULUS`` may only be raised.
+   After release the egress cadence is fixed. A phase accumulator adds ``CADENCE_STEP`` (49,152) modulo ``CADENCE_MODULUS`` (53,125) in every core cycle, and each wrap is one egress sample. Numbering the cycle of the first ``egr_valid`` as cycle 0, sample n leaves in cycle ceil(n x ``CADENCE_MODULUS`` / ``CADENCE_STEP``). With the reset values the pattern starts 1, 0, 1, 1, 1. Feedback samples leave in lane order: sample s of each group of eight comes from lane s / 2, upper half first. The first sample is sample 0 of entry 0, that is the first sample of a multiblock. ``CADENCE_STEP`` must be below ``CADENCE_MODULUS``, and while the lanes are released ``CADENCE_MODULUS`` may only be raised. A write to either register while the lanes are released switches the accumulator from the old step and modulus to the new pair in one cycle, three cycles after the handshake delivers it.
 
 Later strobes
-   A strobe after the release restarts nothing. At each later strobe's release point the number of samples that the cadence has released since the release point (counted where the samples are read from the buffers, four or five samples ahead of the pins) is compared with a multiple of 256. A difference of more than two samples sets ``STATUS.STROBE_PHASE``. The strobe period must therefore be a whole number of multiblocks.
+   A strobe after the release restarts nothing. At each later strobe's release point the number of samples that the cadence has released since the release point (counted where the samples are read from the buffers, four or five samples ahead of the pins) is compared with a multiple of 256. A difference of more than two samples sets ``STATUS.STROBE_PHASE``. The strobe period must therefore be a whole number of multiblocks. Each strobe in flight has its own release point, so strobes may come closer together than ``RELEASE_DELAY``. Up to four may wait for their release points at once, as strobes on the grid do at a ``RELEASE_DELAY`` above three multiblocks. A strobe that comes while four wait is less than a multiblock after another, and it sets ``STATUS.STROBE_PHASE`` in the cycle after it is seen.
 
 Release drop
    A core reset, a lane reset, a loss of lock or alignment on any lane, a buffer overflow after the release (a lane's fill, as the core sees it, reaches 8), a buffer underflow (a word is due while a lane's fill is 0), a refused release, or ``CONTROL.ENABLE`` written to 0 drops the release. ``egr_valid`` goes low at once and stays low until the next release. ``STATUS.RELEASE_DROPPED`` is set for every drop after a release, and the cause has its own bit where there is one. A lane's own reset does not set ``STATUS.LOCK_LOST``. All four buffers are flushed on both sides by the restart handshake. Every lane then waits for a new arm. A drop of a release that had been made abandons the batch and capture in progress (see below).
@@ -529,7 +529,7 @@ Requests that meet
    * - Case
      - Outcome
    * - ring write to a register while the core uses it
-     - the new value takes effect in the cycle the handshake delivers it. A write to ``RELEASE_DELAY`` or ``ARM_DELAY`` while the counters run changes the running comparison. A value that the count has passed is met when the 10-bit count comes round to it again, 1,024 cycles after passing it
+     - the new value takes effect in the cycle the handshake delivers it, except that ``CADENCE_STEP`` and ``CADENCE_MODULUS`` reach the accumulator three cycles later (Release and egress, Cadence). A write to ``RELEASE_DELAY`` or ``ARM_DELAY`` while the counters run changes the running comparison. A value that the count has passed is met when the 10-bit count comes round to it again, 1,024 cycles after passing it
    * - write to part 7 of the twiddle window during a transform
      - held until the transform ends, then written, then answered
    * - ring reset while a twiddle write is held

@@ -149,7 +149,7 @@ The release path has exactly five core-clock register stages from the strobe pin
 Cycles are counted from the cycle in which the strobe is at the pin, and D is ``RELEASE_DELAY``. A delay counter started by stage 1 makes the release decision in cycle 1 + D. Stage 3 is loaded at the release and then whenever stage 4 takes the eighth sample of the current word. The 8-to-1 sample multiplexer between stages 3 and 4 is the deepest logic of the path. Stage 4 sits in the ingress band and stage 5 at the east edge, so the path from stage 4 to stage 5 is about 230 um of wire on M6 with repeaters and no logic.
 
 Cadence
-   The egress sample rate is 983.04 MSPS from a 1,062.5 MHz clock, a ratio of exactly 49,152 / 53,125. A phase accumulator of 16 bits adds the step every cycle and wraps at the modulus, and each wrap is one sample valid. It restarts at the modulus less the step, so the first sample is valid in the cycle after the release register, and sample n follows the first by ceil(n x 53,125 / 49,152) cycles. A multiblock of 32 blocks is 256 samples or 276.69 core cycles.
+   The egress sample rate is 983.04 MSPS from a 1,062.5 MHz clock, a ratio of exactly 49,152 / 53,125. A phase accumulator of 16 bits adds the step every cycle and wraps at the modulus, and each wrap is one sample valid. It restarts at the modulus less the step, so the first sample is valid in the cycle after the release register, and sample n follows the first by ceil(n x 53,125 / 49,152) cycles. A multiblock of 32 blocks is 256 samples or 276.69 core cycles. Step and modulus reach the accumulator through one registered copy of both, since the difference of the two takes two cycles of its own, so a write of either changes the accumulator's step in one cycle.
 
 Release window
    The buffer has eight entries. A lane's fill must lie between 2 and 6 words at the release point, which leaves two words of margin at each end for the synchronizer's delay and for the cadence, which reads its first word at the release. A lane's write appears in the core's fill after at most three core cycles (two synchronizer stages and the clock phase). At a skew of S blocks between the earliest and the latest lane, the fills at the release point differ by S, so the window in which every fill lies in range is 5 - S block times wide less the synchronizer delay. At the full skew of two blocks this is three block times less three core cycles, about 23 core cycles.
@@ -266,7 +266,7 @@ The ring node runs on ``ring_clk``. It passes words with one cycle of latency, t
      - qualified by the synchronized write pointer
    * - each lane
      - core
-     - flush acknowledge, aligned, overflow
+     - flush acknowledge, locked, aligned, overflow
      - two-flop synchronizers
    * - core
      - each lane
