@@ -64,6 +64,13 @@ module wear_evm_tb;
   localparam int RESPONSE_CYCLES = 16;
   localparam int REFERENCE_DEPTH = 72;
 
+  // The accumulator runs a few cycles ahead of the egress pins, so a cadence write's window is
+  // widened by this many cycles when the egr_valid pattern is judged.
+  localparam int CADENCE_LATENCY = 8;
+
+  // a symbol with its cyclic prefix, in aligned samples
+  localparam longint SYMBOL_SAMPLES = 35072;
+
   // minimum reset lengths
   localparam int CORE_RESET_CYCLES = 36;
   localparam int LANE_RESET_CYCLES = 4;
@@ -200,6 +207,7 @@ module wear_evm_tb;
 
   // strobe generator
   bit strobe_cycles [longint];
+  int strobe_train = 0;
 
   // egress monitor
   localparam int EGRESS_IDLE = 0;
@@ -226,6 +234,21 @@ module wear_evm_tb;
   logic [31:0] egress_log_fb [$];
   logic [31:0] egress_log_ref [$];
 
+  // cadence writes while released
+  bit          egress_free = 0;
+  int          egress_low_run = 0;
+  bit          cadence_logging = 0;
+  bit          cadence_log [$];
+  typedef struct {
+    longint lo;
+    longint hi;
+    longint step;
+    longint modulus;
+    string  label;
+  } cadence_write_t;
+  cadence_write_t cadence_writes [$];
+  bit          cadence_states [longint];
+
   // batches seen at the egress
   bit          correlate_on = 0;
   typedef struct {
@@ -245,6 +268,8 @@ module wear_evm_tb;
   logic [73:0] result_held = '0;
   int          stall_at_result = -1;
   longint      first_result_cycle = -1;
+  longint      last_result_cycle = -1;
+  longint      transform_end_cycle = -1;
   bit          result_unexpected = 0;
 
   // ring driver and monitor
@@ -815,6 +840,12 @@ module wear_evm_tb;
       egress_drop_by = -1;
       egress_state = EGRESS_PLANNED;
       strobe_cycles[strobe] = 1'b1;
+      for (int k = 1; k <= strobe_train; k++)
+        strobe_cycles[strobe + multiblock_offset(k)] = 1'b1;
+    endfunction
+
+    static function longint multiblock_offset(input int multiblocks);
+      return longint'($floor(multiblocks * 256.0 * MODULUS / STEP + 0.5));
     endfunction
 
     // lane write lag from the fills
@@ -1118,7 +1149,61 @@ module wear_evm_tb;
       ring_request(WRITE, TWIDDLE_WINDOW + 16'(word * 8 + 7), twiddle_word[127:112], 200000, answered, response, latency);
       if (!answered || response.header[11:10] != RESPONSE)
         fail($sformatf("repeated twiddle write answered %0d with %h", answered, response));
+      else if (latency > RESPONSE_CYCLES)
+        transform_end_cycle = answer_cycle(latency);
     endtask
+
+    // core cycle in which the response to the last request started
+    static function longint answer_cycle(input longint latency);
+      return core_cycle_at(ring_origin + (ring_sent_cycle + latency) * ring_period);
+    endfunction
+
+    // The transform holds a twiddle write until it ends, so the answer marks its end. The word is
+    // rewritten with its loaded value.
+    static task time_transform_end(input logic [127:0] twiddle_word, input int word);
+      logic [15:0] state;
+      bit answered;
+      packet_t response;
+      longint latency;
+      longint deadline;
+      deadline = core_cycle + 100000;
+      state = '0;
+      while ((state & STATE_TRANSFORM) == 0 && core_cycle < deadline)
+        ring_read(ADDRESS_STATE, state);
+      if ((state & STATE_TRANSFORM) == 0) begin
+        fail("transform never seen running");
+        return;
+      end
+      for (int part = 0; part < 7; part++)
+        ring_write(TWIDDLE_WINDOW + 16'(word * 8 + part), twiddle_word[16 * part +: 16]);
+      ring_request(WRITE, TWIDDLE_WINDOW + 16'(word * 8 + 7), twiddle_word[127:112], 200000, answered, response, latency);
+      if (!answered || response.header[11:10] != RESPONSE)
+        fail($sformatf("twiddle write during a transform answered %0d with %h", answered, response));
+      else if (latency <= RESPONSE_CYCLES)
+        fail($sformatf("twiddle write during a transform answered after %0d ring cycles", latency));
+      else
+        transform_end_cycle = answer_cycle(latency);
+    endtask
+
+    // The 273 results have the time of a whole symbol from the transform's end. The end is taken
+    // at the held write's answer, which comes a few ring cycles after it, so the bound errs toward passing.
+    static function void check_result_time(input string label);
+      longint bound;
+      longint capture_end;
+      bound = SYMBOL_SAMPLES * MODULUS / STEP;
+      if (transform_end_cycle < 0 || first_result_cycle < 0 || last_result_cycle < 0) begin
+        fail($sformatf("%s: RB unit time not measured (transform end %0d, results %0d to %0d)", label,
+                       transform_end_cycle, first_result_cycle, last_result_cycle));
+        return;
+      end
+      capture_end = egress_first_cycle + due_offset(8 * (longint'(case_config[6]) + 4095) + 7);
+      note($sformatf("%s: transform ended %0d core cycles after the capture's last sample, results from %0d to %0d cycles after it",
+                     label, transform_end_cycle - capture_end, first_result_cycle - transform_end_cycle,
+                     last_result_cycle - transform_end_cycle));
+      if (last_result_cycle - transform_end_cycle > bound)
+        fail($sformatf("%s: RB unit: last of the 273 results %0d core cycles after the transform's end, beyond the %0d of a symbol",
+                       label, last_result_cycle - transform_end_cycle, bound));
+    endfunction
 
     // spectral scenario
     static task run_scenario(input string name, input bit workload);
@@ -1160,7 +1245,10 @@ module wear_evm_tb;
 
       if (name == "linear")
         ring_reset_during_held_write(case_twiddle[7], 7);
+      else
+        time_transform_end(case_twiddle[7], 7);
       wait_results(250000);
+      check_result_time(name);
       if (workload) begin
         first_egress = egress_first_cycle;
         samples = egress_count;
@@ -1599,6 +1687,7 @@ module wear_evm_tb;
     static task run_reference();
       real multiframe;
       int outside [2] = '{80, -10};
+      int late_delays [3] = '{400, 600, 1000};
       start_run(1);
       multiframe = 256.0 * MODULUS / STEP;
       control_value = ENABLE;
@@ -1658,6 +1747,58 @@ module wear_evm_tb;
       drop_by_enable();
       egress_check_ref = 1;
       check_status(RELEASE_DROPPED, REF_DISTANCE, "drop after the full buffer");
+      settle_after_drop();
+
+      // release points more than one strobe period after their strobes
+      foreach (late_delays[i])
+        later_strobes(late_delays[i]);
+      release_delay = RELEASE_DELAY;
+      arm_delay = ARM_DELAY;
+      ring_write(ADDRESS_RELEASE_DELAY, 16'(release_delay));
+      ring_write(ADDRESS_ARM_DELAY, 16'(arm_delay));
+    endtask
+
+    // A strobe every multiblock from the arming one on, with one strobe 40 cycles early and a later
+    // one 40 cycles late. With RELEASE_DELAY above the strobe period several strobes wait for their
+    // release points at a time.
+    static task later_strobes(input int delay);
+      int    first;
+      int    early;
+      int    late;
+      int    last;
+      string label;
+      label = $sformatf("strobe every multiblock, RELEASE_DELAY %0d", delay);
+      release_delay = delay;
+      arm_delay = delay - (RELEASE_DELAY - ARM_DELAY);
+      ring_write(ADDRESS_RELEASE_DELAY, 16'(release_delay));
+      ring_write(ADDRESS_ARM_DELAY, 16'(arm_delay));
+      first = 1;
+      while (multiblock_offset(first) <= delay + 10)
+        first++;
+      early = first + 2;
+      late = early + 5;
+      last = late + 4;
+      strobe_train = last;
+      do_release(MIDDLE, 32, 0);
+      strobe_train = 0;
+      strobe_cycles.delete(plan_strobe + multiblock_offset(early));
+      strobe_cycles[plan_strobe + multiblock_offset(early) - 40] = 1'b1;
+      strobe_cycles.delete(plan_strobe + multiblock_offset(late));
+      strobe_cycles[plan_strobe + multiblock_offset(late) + 40] = 1'b1;
+
+      core_wait_until(plan_strobe + multiblock_offset(early - 1) + delay + 20);
+      check_status(16'h0000, 16'h0000, {label, ", later strobes on the grid"});
+      core_wait_until(plan_strobe + multiblock_offset(early) + delay);
+      check_status(STROBE_PHASE, 16'h0000, {label, ", STROBE_PHASE at the release point of a strobe 37 samples early"});
+      core_wait_until(plan_strobe + multiblock_offset(late - 1) + delay + 20);
+      check_status(16'h0000, 16'h0000, {label, ", strobes on the grid after the early one"});
+      core_wait_until(plan_strobe + multiblock_offset(late) + 40 + delay + 20);
+      check_status(STROBE_PHASE, 16'h0000, {label, ", STROBE_PHASE at the release point of a strobe 37 samples late"});
+      core_wait_until(plan_strobe + multiblock_offset(last) + delay + 20);
+      check_status(16'h0000, 16'h0000, {label, ", strobes on the grid after the late one"});
+      drop_by_enable();
+      check_status(RELEASE_DROPPED, 16'h0000, {label, ", drop"});
+      settle_after_drop();
     endtask
 
     // A lane reset ends the arming, before or after the release point depending on the offset. With
@@ -1809,6 +1950,207 @@ module wear_evm_tb;
       settle_after_drop();
     endtask
 
+    // a cadence register written while released, with the window the write can take effect in
+    static task cadence_write(input logic [15:0] address, input logic [15:0] data);
+      cadence_write_t write;
+      string name;
+      write.lo = core_cycle - egress_first_cycle;
+      ring_write(address, data);
+      write.hi = core_cycle - egress_first_cycle + CADENCE_LATENCY;
+      if (address == ADDRESS_CADENCE_STEP)
+        cadence_step = data;
+      else
+        cadence_modulus = data;
+      write.step = cadence_step;
+      write.modulus = cadence_modulus;
+      name = address == ADDRESS_CADENCE_STEP ? "CADENCE_STEP" : "CADENCE_MODULUS";
+      write.label = $sformatf("%s written %h while released", name, data);
+      cadence_writes.push_back(write);
+    endtask
+
+    // accumulator values that fit a stretch of the pattern at one step and modulus, from every start
+    static function void seed_cadence(input longint step, input longint modulus, input longint first, input longint last);
+      longint sum;
+      bit     fits;
+      cadence_states.delete();
+      for (longint start = 0; start < modulus; start++) begin
+        sum = start;
+        fits = 1;
+        for (longint c = first; c <= last && fits; c++) begin
+          sum += step;
+          fits = (sum >= modulus) == cadence_log[c];
+          if (sum >= modulus)
+            sum -= modulus;
+        end
+        if (fits)
+          cadence_states[sum] = 1'b1;
+      end
+    endfunction
+
+    // The egr_valid pattern since the release is followed from every accumulator value, and each
+    // write may switch the step and modulus once, after any cycle of its window. A write that no
+    // single switch explains is reported, and the values are then taken afresh after its window.
+    static function void check_cadence_writes(input longint start_step, input longint start_modulus);
+      bit     next [longint];
+      longint step;
+      longint modulus;
+      longint value;
+      longint sum;
+      longint last;
+      longint seed_end;
+      int     write;
+      int     blamed;
+      bit     taken;
+      bit     broken;
+      step = start_step;
+      modulus = start_modulus;
+      write = 0;
+      broken = 0;
+      seed_end = 63;
+      if (cadence_writes.size() > 0 && cadence_writes[0].lo < seed_end)
+        seed_end = cadence_writes[0].lo;
+      if (seed_end >= cadence_log.size())
+        seed_end = cadence_log.size() - 1;
+      seed_cadence(step, modulus, 0, seed_end);
+      for (longint c = seed_end + 1; c < cadence_log.size(); c++) begin
+        next.delete();
+        // bit 20 of a state marks the pending write as taken
+        foreach (cadence_states[key]) begin
+          value = key & 20'hfffff;
+          for (int now = 0; now < 2; now++) begin
+            taken = key[20] || now == 1;
+            if (now == 1 && (key[20] || write >= cadence_writes.size() || c <= cadence_writes[write].lo
+                             || c > cadence_writes[write].hi + 1))
+              continue;
+            if (!taken && write < cadence_writes.size() && c > cadence_writes[write].hi)
+              continue;
+            sum = value + (taken ? cadence_writes[write].step : step);
+            last = taken ? cadence_writes[write].modulus : modulus;
+            if ((sum >= last) != cadence_log[c])
+              continue;
+            if (sum >= last)
+              sum -= last;
+            next[(longint'(taken) << 20) | sum] = 1'b1;
+          end
+        end
+        cadence_states = next;
+
+        if (cadence_states.size() == 0) begin
+          blamed = write;
+          if (write >= cadence_writes.size() || c <= cadence_writes[write].lo)
+            blamed = write - 1;
+          if (blamed < 0) begin
+            fail($sformatf("egr_valid pattern before any cadence write fits no accumulator, broken at cycle %0d after the first egr_valid", c));
+            return;
+          end
+          fail($sformatf("%s takes effect in no single cycle: egr_valid fits no accumulator that switches from step %0d modulus %0d to step %0d modulus %0d after a cycle from %0d to %0d after the first egr_valid (broken at cycle %0d)",
+                         cadence_writes[blamed].label, blamed == 0 ? start_step : cadence_writes[blamed - 1].step,
+                         blamed == 0 ? start_modulus : cadence_writes[blamed - 1].modulus, cadence_writes[blamed].step,
+                         cadence_writes[blamed].modulus, cadence_writes[blamed].lo, cadence_writes[blamed].hi, c));
+          broken = 1;
+          if (blamed == write) begin
+            c = cadence_writes[write].hi + 1;
+            step = cadence_writes[write].step;
+            modulus = cadence_writes[write].modulus;
+            write++;
+          end
+          seed_end = c + 64;
+          if (write < cadence_writes.size() && cadence_writes[write].lo < seed_end)
+            seed_end = cadence_writes[write].lo;
+          if (seed_end >= cadence_log.size())
+            break;
+          seed_cadence(step, modulus, c + 1, seed_end);
+          c = seed_end;
+          continue;
+        end
+
+        // past the window every state has taken the write
+        if (write < cadence_writes.size() && c == cadence_writes[write].hi + 1) begin
+          next.delete();
+          foreach (cadence_states[key])
+            next[key & 20'hfffff] = 1'b1;
+          cadence_states = next;
+          step = cadence_writes[write].step;
+          modulus = cadence_writes[write].modulus;
+          write++;
+        end
+      end
+      if (!broken)
+        note($sformatf("cadence: %0d cycles of egr_valid fit one switch for each of %0d writes, %0d accumulator values left",
+                       cadence_log.size(), cadence_writes.size(), cadence_states.size()));
+    endfunction
+
+    // One cadence register rewritten in mid-stream. Each write has a release of its own, so that the
+    // accumulator starts from its restart value.
+    static task cadence_rewrite(input logic [15:0] address, input logic [15:0] old_value, input logic [15:0] new_value,
+                                input longint delay);
+      longint start_step;
+      longint start_modulus;
+      ring_write(address, old_value);
+      if (address == ADDRESS_CADENCE_STEP)
+        cadence_step = old_value;
+      else
+        cadence_modulus = old_value;
+      start_step = cadence_step;
+      start_modulus = cadence_modulus;
+      cadence_writes.delete();
+      cadence_logging = 1;
+      do_release(MIDDLE, 32, 0);
+      core_wait_until(egress_first_cycle + delay);
+      egress_free = 1;
+      cadence_write(address, new_value);
+      core_wait(1500);
+      check_cadence_writes(start_step, start_modulus);
+      check_status(16'h0000, 16'h0000, cadence_writes[0].label);
+      drop_by_enable();
+      check_status(RELEASE_DROPPED, 16'h0000, {cadence_writes[0].label, ", drop"});
+      egress_free = 0;
+      cadence_logging = 0;
+      cadence_step = STEP;
+      cadence_modulus = MODULUS;
+      ring_write(ADDRESS_CADENCE_STEP, 16'(STEP));
+      ring_write(ADDRESS_CADENCE_MODULUS, 16'(MODULUS));
+      settle_after_drop();
+    endtask
+
+    // lock gained and lost on one lane before it aligns, with nothing released
+    static task lock_without_alignment(input int lane, input int locked_blocks, input logic [1:0] invalid);
+      longint block;
+      logic [15:0] value;
+      string label;
+      label = $sformatf("lane %0d", lane);
+      block = lane_block_ahead(lane, 4);
+      for (int k = 0; k < 90; k++)
+        forced_headers[4 * (block + k) + lane] = 2'b00;
+      for (int k = 90; k < 90 + locked_blocks; k++)
+        forced_headers[4 * (block + k) + lane] = 2'b01;
+      for (int k = 90 + locked_blocks; k < 114 + locked_blocks; k++)
+        forced_headers[4 * (block + k) + lane] = invalid;
+
+      // aligned lane loses lock and searches
+      core_wait_until(core_cycle_at(lane_block_time(lane, block + 8)));
+      check_status(LOCK_LOST, 16'h0000, {"LOCK_LOST after ", label, " lost lock while aligned, nothing released"});
+      core_wait_until(core_cycle_at(lane_block_time(lane, block + 40)));
+      ring_write(ADDRESS_STATUS, 16'hffff);
+      expect_register(ADDRESS_STATUS, 16'h0000, {label, " searching for lock"});
+
+      // locked after 32 valid headers, never aligned
+      if (locked_blocks > 64) begin
+        core_wait_until(core_cycle_at(lane_block_time(lane, block + 124)));
+        ring_read(ADDRESS_STATE, value);
+        if (value[1 + lane] !== 1'b0)
+          fail($sformatf("%s aligned with no marker, STATE %h", label, value));
+        expect_register(ADDRESS_STATUS, 16'h0000, {label, " locked without alignment"});
+      end
+
+      // four invalid headers, then more
+      core_wait_until(core_cycle_at(lane_block_time(lane, block + 114 + locked_blocks)));
+      check_status(LOCK_LOST, 16'h0000, $sformatf("LOCK_LOST after %s lost lock before alignment (%0d valid headers, then header %b)",
+                                                   label, locked_blocks, invalid));
+      wait_aligned();
+      check_status(16'h0000, 16'h0000, {label, " aligned again"});
+    endtask
+
     // lane faults, buffer limits and delay settings
     static task run_faults();
       logic [15:0] value;
@@ -1877,6 +2219,12 @@ module wear_evm_tb;
       check_status(RELEASE_DROPPED, 16'h0000, "drop before the late release point");
       settle_after_drop();
 
+      // step and modulus rewritten while released, each in both bytes
+      cadence_rewrite(ADDRESS_CADENCE_STEP, 16'(STEP), 16'hc17f, 300);
+      cadence_rewrite(ADDRESS_CADENCE_STEP, 16'hc17f, 16'(STEP), 500);
+      cadence_rewrite(ADDRESS_CADENCE_MODULUS, 16'(MODULUS), 16'hd104, 700);
+      cadence_rewrite(ADDRESS_CADENCE_MODULUS, 16'hd104, 16'(MODULUS), 400);
+
       // a release point far behind the arm lets every lane fill to 12 and stop
       ring_read(ADDRESS_REFUSED_COUNT, count_before);
       ring_write(ADDRESS_RELEASE_DELAY, 16'd1023);
@@ -1930,6 +2278,13 @@ module wear_evm_tb;
       if ((value & STATE_CAPTURE) != 0)
         fail($sformatf("capture waiting after a new release with no new command, STATE %h", value));
       check_status(16'h0000, 16'h0000, "release after the aborted capture");
+
+      // lock lost before alignment, nothing released
+      drop_by_enable();
+      check_status(RELEASE_DROPPED, 16'h0000, "drop before the unaligned lock losses");
+      settle_after_drop();
+      for (int lane = 0; lane < 4; lane++)
+        lock_without_alignment(lane, lane < 2 ? 40 : 72, lane % 2 == 0 ? 2'b00 : 2'b11);
     endtask
 
     // requests that meet
@@ -2187,6 +2542,7 @@ module wear_evm_tb;
             egress_count = 0;
             egress_log_fb.delete();
             egress_log_ref.delete();
+            cadence_log.delete();
             bench::egress_sample();
           end else if (bench::egress_drop_allowed(cycle)) begin
             egress_state = EGRESS_IDLE;
@@ -2197,7 +2553,17 @@ module wear_evm_tb;
           end
         end
         EGRESS_LIVE: begin
-          if (cycle == egress_next_cycle) begin
+          // with the cadence rewritten, every egr_valid is the next sample and the pattern is judged later
+          if (egress_free) begin
+            if (egr_valid === 1'b1) begin
+              bench::egress_sample();
+              egress_low_run = 0;
+            end else begin
+              egress_low_run++;
+              if (egress_low_run > 1 && bench::egress_drop_allowed(cycle))
+                egress_state = EGRESS_IDLE;
+            end
+          end else if (cycle == egress_next_cycle) begin
             if (egr_valid === 1'b1)
               bench::egress_sample();
             else begin
@@ -2216,6 +2582,8 @@ module wear_evm_tb;
         end
         default: ;
       endcase
+      if (cadence_logging && egress_state == EGRESS_LIVE)
+        cadence_log.push_back(egr_valid === 1'b1);
     end
     if (egr_valid === 1'b1 && core_rst_n === 1'b1) begin
       egress_last_fb = egr_fb;
@@ -2253,6 +2621,8 @@ module wear_evm_tb;
                            result_count, res_rb, res_linear, res_nonlinear, expected[75:64], expected[63:32], expected[31:0]));
           if (res_last !== (result_count == 272))
             bench::fail($sformatf("res_last is %b on result %0d", res_last, result_count));
+          if (result_count == 272)
+            last_result_cycle = core_cycle;
           result_count++;
         end
         result_stalled = !ready;
