@@ -4,6 +4,7 @@
     "rtl/wear_evm_pkg.sv",
     "rtl/basis_generator.sv",
     "rtl/booth_multiplier.sv",
+    "rtl/bin_accumulator.sv",
     "rtl/capture_control.sv",
     "rtl/clock_gate.sv",
     "rtl/complex_multiplier.sv",

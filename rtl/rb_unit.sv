@@ -1,5 +1,5 @@
 module rb_unit
-  import wear_evm_pkg::select_sum;
+  import wear_evm_pkg::*;
 (
   input  logic               clk,
   input  logic               reset,
@@ -39,20 +39,17 @@ module rb_unit
   // first occupied bin, -1638 modulo 4096
   localparam logic [11:0] FIRST_BIN = 12'd2458;
   localparam logic [11:0] GAIN_BINS = 12'd3276;
+  localparam logic [11:0] BLOCK_BINS = 12'd12;
   localparam logic [8:0]  LAST_RB = 9'd272;
 
   // operand sources
   typedef enum logic [2:0] {
-    D_BIN_X, D_BIN_Y, D_GAIN, D_CROSS, D_POWER_Y, D_POWER_X, D_ERROR
+    D_GAIN, D_CROSS, D_POWER_Y, D_POWER_X, D_ERROR
   } d_source_t;
 
   typedef enum logic [2:0] {
-    W_BIN_X, W_BIN_Y, W_POWER_X, W_POWER_X_ADJUSTED, W_ONE, W_SIGN, W_CROSS, W_ERROR
+    W_POWER_X, W_POWER_X_ADJUSTED, W_ONE, W_SIGN, W_CROSS, W_ERROR
   } w_source_t;
-
-  typedef enum logic [2:0] {
-    TARGET_NONE, TARGET_XX, TARGET_YY, TARGET_XY, TARGET_WIDE
-  } target_t;
 
   typedef enum logic [1:0] {
     INIT_NONE, INIT_ZERO, INIT_MINUS_ONE, INIT_ROUND
@@ -68,8 +65,6 @@ module rb_unit
     logic [1:0] d_chunk;
     w_source_t w_source;
     logic [1:0] w_chunk;
-    target_t   target;
-    logic      high;
     logic      negate;
     logic      double_term;
     logic      advance;
@@ -78,8 +73,6 @@ module rb_unit
   } step_t;
 
   typedef struct packed {
-    target_t target;
-    logic    high;
     logic    negate;
     logic    double_term;
     logic    advance;
@@ -87,20 +80,18 @@ module rb_unit
     init_t   init;
     logic    imag_part;
     emit_t   emit;
+    logic    gram_last;
   } tag_t;
 
   function automatic step_t make_step(d_source_t d_source, logic d_conjugate, int d_chunk,
-                                      w_source_t w_source, int w_chunk, target_t target,
-                                      logic high, logic negate, logic double_term,
-                                      logic advance, logic zero, init_t init);
+                                      w_source_t w_source, int w_chunk, logic negate,
+                                      logic double_term, logic advance, logic zero, init_t init);
     step_t step;
     step.d_source = d_source;
     step.d_conjugate = d_conjugate;
     step.d_chunk = 2'(d_chunk);
     step.w_source = w_source;
     step.w_chunk = 2'(w_chunk);
-    step.target = target;
-    step.high = high;
     step.negate = negate;
     step.double_term = double_term;
     step.advance = advance;
@@ -111,77 +102,67 @@ module rb_unit
 
   // wide terms are summed column by column, 16 bits a column, low column
   // first; advance moves to the next column and emits the finished one
-  function automatic step_t bin_step(logic [2:0] index);
-    case (index)
-      3'd0:    return make_step(D_BIN_X, 1, 0, W_BIN_X, 0, TARGET_XX, 0, 0, 0, 0, 0, INIT_NONE);
-      3'd1:    return make_step(D_BIN_X, 1, 0, W_BIN_X, 1, TARGET_XX, 1, 0, 0, 0, 0, INIT_NONE);
-      3'd2:    return make_step(D_BIN_X, 1, 0, W_BIN_Y, 0, TARGET_XY, 0, 0, 0, 0, 0, INIT_NONE);
-      3'd3:    return make_step(D_BIN_X, 1, 0, W_BIN_Y, 1, TARGET_XY, 1, 0, 0, 0, 0, INIT_NONE);
-      3'd4:    return make_step(D_BIN_Y, 1, 0, W_BIN_Y, 0, TARGET_YY, 0, 0, 0, 0, 0, INIT_NONE);
-      default: return make_step(D_BIN_Y, 1, 0, W_BIN_Y, 1, TARGET_YY, 1, 0, 0, 0, 0, INIT_NONE);
-    endcase
-  endfunction
 
   // |Txy| x 2^16 for the gain numerator
   function automatic step_t gain_step(logic [4:0] index);
     case (index)
-      5'd0:    return make_step(D_CROSS, 0, 0, W_SIGN, 0, TARGET_WIDE, 0, 0, 0, 0, 1, INIT_ZERO);
-      5'd1:    return make_step(D_CROSS, 0, 0, W_SIGN, 0, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      5'd2:    return make_step(D_CROSS, 0, 1, W_SIGN, 0, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      5'd3:    return make_step(D_CROSS, 0, 2, W_SIGN, 0, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      5'd4:    return make_step(D_CROSS, 0, 3, W_SIGN, 0, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      default: return make_step(D_CROSS, 0, 0, W_SIGN, 0, TARGET_WIDE, 0, 0, 0, 1, 1, INIT_NONE);
+      5'd0:    return make_step(D_CROSS, 0, 0, W_SIGN, 0, 0, 0, 0, 1, INIT_ZERO);
+      5'd1:    return make_step(D_CROSS, 0, 0, W_SIGN, 0, 0, 0, 1, 0, INIT_NONE);
+      5'd2:    return make_step(D_CROSS, 0, 1, W_SIGN, 0, 0, 0, 1, 0, INIT_NONE);
+      5'd3:    return make_step(D_CROSS, 0, 2, W_SIGN, 0, 0, 0, 1, 0, INIT_NONE);
+      5'd4:    return make_step(D_CROSS, 0, 3, W_SIGN, 0, 0, 0, 1, 0, INIT_NONE);
+      default: return make_step(D_CROSS, 0, 0, W_SIGN, 0, 0, 0, 1, 1, INIT_NONE);
     endcase
   endfunction
 
   // Syy x Sxx + Sxx - 1 - |Sxy|^2, so that its quotient by Sxx is the nonlinear error
   function automatic step_t gram_step(logic [4:0] index);
     case (index)
-      5'd0:    return make_step(D_POWER_Y, 0, 0, W_POWER_X_ADJUSTED, 0, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_MINUS_ONE);
-      5'd1:    return make_step(D_CROSS, 1, 0, W_CROSS, 0, TARGET_WIDE, 0, 1, 0, 0, 0, INIT_NONE);
-      5'd2:    return make_step(D_POWER_X, 0, 0, W_ONE, 0, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_NONE);
-      5'd3:    return make_step(D_POWER_Y, 0, 0, W_POWER_X_ADJUSTED, 1, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      5'd4:    return make_step(D_POWER_Y, 0, 1, W_POWER_X_ADJUSTED, 0, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_NONE);
-      5'd5:    return make_step(D_CROSS, 1, 0, W_CROSS, 1, TARGET_WIDE, 0, 1, 1, 0, 0, INIT_NONE);
-      5'd6:    return make_step(D_POWER_X, 0, 1, W_ONE, 0, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_NONE);
-      5'd7:    return make_step(D_POWER_Y, 0, 0, W_POWER_X_ADJUSTED, 2, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      5'd8:    return make_step(D_POWER_Y, 0, 1, W_POWER_X_ADJUSTED, 1, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_NONE);
-      5'd9:    return make_step(D_POWER_Y, 0, 2, W_POWER_X_ADJUSTED, 0, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_NONE);
-      5'd10:   return make_step(D_CROSS, 1, 1, W_CROSS, 1, TARGET_WIDE, 0, 1, 0, 0, 0, INIT_NONE);
-      5'd11:   return make_step(D_CROSS, 1, 0, W_CROSS, 2, TARGET_WIDE, 0, 1, 1, 0, 0, INIT_NONE);
-      5'd12:   return make_step(D_POWER_X, 0, 2, W_ONE, 0, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_NONE);
-      5'd13:   return make_step(D_POWER_Y, 0, 1, W_POWER_X_ADJUSTED, 2, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      5'd14:   return make_step(D_POWER_Y, 0, 2, W_POWER_X_ADJUSTED, 1, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_NONE);
-      5'd15:   return make_step(D_CROSS, 1, 1, W_CROSS, 2, TARGET_WIDE, 0, 1, 1, 0, 0, INIT_NONE);
-      5'd16:   return make_step(D_POWER_Y, 0, 2, W_POWER_X_ADJUSTED, 2, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      5'd17:   return make_step(D_CROSS, 1, 2, W_CROSS, 2, TARGET_WIDE, 0, 1, 0, 0, 0, INIT_NONE);
-      default: return make_step(D_CROSS, 0, 0, W_ONE, 0, TARGET_WIDE, 0, 0, 0, 1, 1, INIT_NONE);
+      5'd0:    return make_step(D_POWER_Y, 0, 0, W_POWER_X_ADJUSTED, 0, 0, 0, 0, 0, INIT_MINUS_ONE);
+      5'd1:    return make_step(D_CROSS, 1, 0, W_CROSS, 0, 1, 0, 0, 0, INIT_NONE);
+      5'd2:    return make_step(D_POWER_X, 0, 0, W_ONE, 0, 0, 0, 0, 0, INIT_NONE);
+      5'd3:    return make_step(D_POWER_Y, 0, 0, W_POWER_X_ADJUSTED, 1, 0, 0, 1, 0, INIT_NONE);
+      5'd4:    return make_step(D_POWER_Y, 0, 1, W_POWER_X_ADJUSTED, 0, 0, 0, 0, 0, INIT_NONE);
+      5'd5:    return make_step(D_CROSS, 1, 0, W_CROSS, 1, 1, 1, 0, 0, INIT_NONE);
+      5'd6:    return make_step(D_POWER_X, 0, 1, W_ONE, 0, 0, 0, 0, 0, INIT_NONE);
+      5'd7:    return make_step(D_POWER_Y, 0, 0, W_POWER_X_ADJUSTED, 2, 0, 0, 1, 0, INIT_NONE);
+      5'd8:    return make_step(D_POWER_Y, 0, 1, W_POWER_X_ADJUSTED, 1, 0, 0, 0, 0, INIT_NONE);
+      5'd9:    return make_step(D_POWER_Y, 0, 2, W_POWER_X_ADJUSTED, 0, 0, 0, 0, 0, INIT_NONE);
+      5'd10:   return make_step(D_CROSS, 1, 1, W_CROSS, 1, 1, 0, 0, 0, INIT_NONE);
+      5'd11:   return make_step(D_CROSS, 1, 0, W_CROSS, 2, 1, 1, 0, 0, INIT_NONE);
+      5'd12:   return make_step(D_POWER_X, 0, 2, W_ONE, 0, 0, 0, 0, 0, INIT_NONE);
+      5'd13:   return make_step(D_POWER_Y, 0, 1, W_POWER_X_ADJUSTED, 2, 0, 0, 1, 0, INIT_NONE);
+      5'd14:   return make_step(D_POWER_Y, 0, 2, W_POWER_X_ADJUSTED, 1, 0, 0, 0, 0, INIT_NONE);
+      5'd15:   return make_step(D_CROSS, 1, 1, W_CROSS, 2, 1, 1, 0, 0, INIT_NONE);
+      5'd16:   return make_step(D_POWER_Y, 0, 2, W_POWER_X_ADJUSTED, 2, 0, 0, 1, 0, INIT_NONE);
+      5'd17:   return make_step(D_CROSS, 1, 2, W_CROSS, 2, 1, 0, 0, 0, INIT_NONE);
+      default: return make_step(D_CROSS, 0, 0, W_ONE, 0, 0, 0, 1, 1, INIT_NONE);
     endcase
   endfunction
 
   // Sxy - trunc(G Sxx / 2^16), one part at a time
   function automatic step_t error_step(logic [4:0] index);
     case (index)
-      5'd0:    return make_step(D_GAIN, 0, 0, W_POWER_X, 0, TARGET_WIDE, 0, 1, 0, 0, 0, INIT_ROUND);
-      5'd1:    return make_step(D_GAIN, 0, 0, W_POWER_X, 1, TARGET_WIDE, 0, 1, 0, 1, 0, INIT_NONE);
-      5'd2:    return make_step(D_CROSS, 0, 0, W_ONE, 0, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_NONE);
-      5'd3:    return make_step(D_GAIN, 0, 0, W_POWER_X, 2, TARGET_WIDE, 0, 1, 0, 1, 0, INIT_NONE);
-      5'd4:    return make_step(D_CROSS, 0, 1, W_ONE, 0, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_NONE);
-      5'd5:    return make_step(D_CROSS, 0, 2, W_ONE, 0, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      default: return make_step(D_CROSS, 0, 0, W_ONE, 0, TARGET_WIDE, 0, 0, 0, 1, 1, INIT_NONE);
+      5'd0:    return make_step(D_GAIN, 0, 0, W_POWER_X, 0, 1, 0, 0, 0, INIT_ROUND);
+      5'd1:    return make_step(D_GAIN, 0, 0, W_POWER_X, 1, 1, 0, 1, 0, INIT_NONE);
+      5'd2:    return make_step(D_CROSS, 0, 0, W_ONE, 0, 0, 0, 0, 0, INIT_NONE);
+      5'd3:    return make_step(D_GAIN, 0, 0, W_POWER_X, 2, 1, 0, 1, 0, INIT_NONE);
+      5'd4:    return make_step(D_CROSS, 0, 1, W_ONE, 0, 0, 0, 0, 0, INIT_NONE);
+      5'd5:    return make_step(D_CROSS, 0, 2, W_ONE, 0, 0, 0, 1, 0, INIT_NONE);
+      default: return make_step(D_CROSS, 0, 0, W_ONE, 0, 0, 0, 1, 1, INIT_NONE);
     endcase
   endfunction
 
   // |E|^2
   function automatic step_t square_step(logic [4:0] index);
     case (index)
-      5'd0:    return make_step(D_ERROR, 1, 0, W_ERROR, 0, TARGET_WIDE, 0, 0, 0, 0, 0, INIT_ZERO);
-      5'd1:    return make_step(D_ERROR, 1, 0, W_ERROR, 1, TARGET_WIDE, 0, 0, 1, 1, 0, INIT_NONE);
-      5'd2:    return make_step(D_ERROR, 1, 1, W_ERROR, 1, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      5'd3:    return make_step(D_ERROR, 1, 0, W_ERROR, 2, TARGET_WIDE, 0, 0, 1, 0, 0, INIT_NONE);
-      5'd4:    return make_step(D_ERROR, 1, 1, W_ERROR, 2, TARGET_WIDE, 0, 0, 1, 1, 0, INIT_NONE);
-      5'd5:    return make_step(D_ERROR, 1, 2, W_ERROR, 2, TARGET_WIDE, 0, 0, 0, 1, 0, INIT_NONE);
-      default: return make_step(D_ERROR, 0, 0, W_ONE, 0, TARGET_WIDE, 0, 0, 0, 1, 1, INIT_NONE);
+      5'd0:    return make_step(D_ERROR, 1, 0, W_ERROR, 0, 0, 0, 0, 0, INIT_ZERO);
+      5'd1:    return make_step(D_ERROR, 1, 0, W_ERROR, 1, 0, 1, 1, 0, INIT_NONE);
+      5'd2:    return make_step(D_ERROR, 1, 1, W_ERROR, 1, 0, 0, 1, 0, INIT_NONE);
+      5'd3:    return make_step(D_ERROR, 1, 0, W_ERROR, 2, 0, 1, 0, 0, INIT_NONE);
+      5'd4:    return make_step(D_ERROR, 1, 1, W_ERROR, 2, 0, 1, 1, 0, INIT_NONE);
+      5'd5:    return make_step(D_ERROR, 1, 2, W_ERROR, 2, 0, 0, 1, 0, INIT_NONE);
+      default: return make_step(D_ERROR, 0, 0, W_ONE, 0, 0, 0, 1, 1, INIT_NONE);
     endcase
   endfunction
 
@@ -198,49 +179,57 @@ module rb_unit
     endcase
   endfunction
 
-  // sequencer
+  // sequencer of the shared multiplier and the divisions
   typedef enum logic [3:0] {
-    IDLE, PREFETCH, BINS, DRAIN, SWEEP, GAIN_DIVIDE, WAIT_DIVIDER, WAIT_RESULT, FINISH
+    IDLE, TAKE, SWEEP, DRAIN, GAIN_DIVIDE, GAIN_WAIT, WAIT_NONLINEAR, WAIT_LINEAR, FINISH
   } state_t;
 
-  typedef enum logic [2:0] {
-    AFTER_GAIN_BINS, AFTER_GAIN_NUMERATOR, AFTER_BINS, AFTER_GRAM, AFTER_ERROR, AFTER_SQUARE
-  } follow_t;
+  state_t     state;
+  logic       second_pass;
+  sweep_t     sweep;
+  logic       sweep_imag;
+  logic [4:0] step_index;
+  logic [8:0] rb;
+  logic [8:0] linear_rb;
+  logic       linear_pending;
+  logic [3:0] tag_valid;
 
-  state_t      state;
-  follow_t     follow;
-  logic        second_pass;
-  sweep_t      sweep;
-  logic        sweep_imag;
-  logic [4:0]  step_index;
-  logic [2:0]  bin_step_index;
-  logic [11:0] bins_left;
-  logic [11:0] fetch_bin;
-  logic [11:0] issue_bin;
-  // bank parity kept beside the bin, off the operand select path
-  logic        issue_parity;
-  logic [1:0]  prefetch_count;
-  logic [8:0]  rb;
-  logic [8:0]  linear_rb;
-  logic        linear_pending;
-  logic [3:0]  tag_valid;
+  // bin fetch
+  logic         fetch_active;
+  logic         fetch_gain;
+  logic [11:0]  fetch_bin;
+  logic [11:0]  bins_left;
+  bin_product_t fetch_product;
+  logic         fetch_first;
+  logic         bins_complete;
+  logic         sums_ready;
+  logic         take;
 
-  // divider
-  logic        divider_start;
-  logic [5:0]  divider_top;
-  logic [5:0]  divider_stop;
-  logic        divider_busy;
-  logic        divider_done;
-  logic [31:0] divider_quotient;
-  logic        divider_overflow;
+  // the gain and linear divisions share one divider
+  logic        linear_start;
+  logic        linear_gain;
+  logic        linear_imag;
+  logic        linear_busy;
+  logic        linear_done;
+  logic [31:0] linear_quotient;
+  logic        linear_overflow;
+  logic        linear_free;
 
-  typedef enum logic [1:0] {
-    DIVIDE_GAIN, DIVIDE_NONLINEAR, DIVIDE_LINEAR
-  } divide_t;
+  logic        nonlinear_due;
+  logic        nonlinear_start;
+  logic        nonlinear_started;
+  logic        nonlinear_ready;
+  logic        nonlinear_busy;
+  logic        nonlinear_done;
+  logic [31:0] nonlinear_quotient;
+  logic        nonlinear_overflow;
+  logic        nonlinear_free;
 
-  divide_t divide_kind;
-
-  // accumulators and wide registers
+  // block sums and wide registers
+  logic [49:0]        sum_xx;
+  logic [41:0]        sum_yy;
+  logic [49:0]        sum_cross_real;
+  logic [49:0]        sum_cross_imag;
   logic signed [49:0] power_x;
   logic signed [47:0] power_y;
   logic signed [49:0] cross_real;
@@ -264,20 +253,13 @@ module rb_unit
   // tree's skew (run 23's record).
   logic  issue;
   step_t step;
-  logic  ops_per_bin_last;
   logic  sweep_last;
 
   state_t     state_next;
   sweep_t     sweep_next;
   logic [4:0] step_index_next;
-  logic [2:0] bin_step_index_next;
-  logic       issue_parity_next;
 
-  function automatic step_t table_step(state_t at_state, sweep_t at_sweep, logic [4:0] index,
-                                       logic [2:0] bin_index);
-    if (at_state == BINS) begin
-      return bin_step(bin_index);
-    end
+  function automatic step_t table_step(sweep_t at_sweep, logic [4:0] index);
     case (at_sweep)
       SWEEP_GAIN:  return gain_step(index);
       SWEEP_GRAM:  return gram_step(index);
@@ -287,129 +269,107 @@ module rb_unit
   endfunction
 
   always_ff @(posedge clk) begin
-    step <= table_step(state_next, sweep_next, step_index_next, bin_step_index_next);
+    step <= table_step(sweep_next, step_index_next);
   end
 
-  assign issue = (state == BINS) || (state == SWEEP);
-  assign ops_per_bin_last = second_pass ? (bin_step_index == 3'd5) : (bin_step_index == 3'd3);
+  assign issue = (state == SWEEP);
   assign sweep_last = (step_index == sweep_length(sweep) - 5'd1);
+  assign take = (state == TAKE) && sums_ready;
 
-  // the fetch address runs two steps ahead of the issue so that a bin's
-  // words are registered before its first step
-  logic fetch_advance;
-  assign fetch_advance = (state == BINS)
-                         && (second_pass ? (bin_step_index == 3'd3) : (bin_step_index == 3'd1));
+  // The linear divider is free once its last result has left, because that result is read
+  // from its quotient.
+  assign linear_free = !linear_busy && !linear_start && !linear_pending && !result_valid;
+  assign nonlinear_free = !nonlinear_busy && !nonlinear_start && !nonlinear_done && !nonlinear_ready;
 
-  function automatic logic [11:0] bit_reverse(logic [11:0] value);
-    logic [11:0] reversed;
-    for (int bit_position = 0; bit_position < 12; bit_position++) begin
-      reversed[bit_position] = value[11-bit_position];
-    end
-    return reversed;
-  endfunction
-
-  // next values of the registers that the step table and the bank selects read
+  // Each block's sums are taken when the previous block's linear division starts, the last
+  // use of the block registers. The Gram sweep follows at once, the error sweeps follow it
+  // while the nonlinear division waits for its numerator, and the square sweep waits for that
+  // division to take the numerator it overwrites.
   always_comb begin
     state_next = state;
     sweep_next = sweep;
     step_index_next = step_index;
-    bin_step_index_next = bin_step_index;
-    issue_parity_next = issue_parity;
     if (reset) begin
       state_next = IDLE;
       sweep_next = SWEEP_GAIN;
       step_index_next = '0;
-      bin_step_index_next = '0;
-      issue_parity_next = ^FIRST_BIN;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state_next = PREFETCH;
-            issue_parity_next = ^FIRST_BIN;
+            state_next = TAKE;
           end
         end
-        PREFETCH: begin
-          if (prefetch_count == 2'd1) begin
-            state_next = BINS;
-            bin_step_index_next = '0;
-          end
-        end
-        BINS: begin
-          if (ops_per_bin_last) begin
-            bin_step_index_next = '0;
-            issue_parity_next = ^(issue_bin + 12'd1);
-            if (bins_left == 12'd1) begin
-              state_next = DRAIN;
+        TAKE: begin
+          if (sums_ready) begin
+            state_next = SWEEP;
+            sweep_next = SWEEP_GAIN;
+            if (second_pass) begin
+              sweep_next = SWEEP_GRAM;
             end
-          end else begin
-            bin_step_index_next = bin_step_index + 3'd1;
+            step_index_next = '0;
           end
         end
         SWEEP: begin
           if (sweep_last) begin
             step_index_next = '0;
-            if (!(sweep == SWEEP_ERROR && !sweep_imag)) begin
-              state_next = DRAIN;
-            end
+            case (sweep)
+              SWEEP_GRAM: begin
+                sweep_next = SWEEP_ERROR;
+              end
+              SWEEP_ERROR: begin
+                if (sweep_imag) begin
+                  state_next = DRAIN;
+                end
+              end
+              default: begin
+                state_next = DRAIN;
+              end
+            endcase
           end else begin
             step_index_next = step_index + 5'd1;
           end
         end
         DRAIN: begin
           if (tag_valid == '0) begin
-            case (follow)
-              AFTER_GAIN_BINS: begin
-                state_next = SWEEP;
-                sweep_next = SWEEP_GAIN;
-                step_index_next = '0;
-              end
-              AFTER_GAIN_NUMERATOR: state_next = GAIN_DIVIDE;
-              AFTER_BINS:           state_next = WAIT_DIVIDER;
-              AFTER_GRAM:           state_next = WAIT_RESULT;
-              AFTER_ERROR:          state_next = WAIT_DIVIDER;
-              default: begin
-                if (rb == LAST_RB) begin
-                  state_next = FINISH;
-                end else begin
-                  state_next = PREFETCH;
-                end
-              end
+            case (sweep)
+              SWEEP_GAIN:  state_next = GAIN_DIVIDE;
+              SWEEP_ERROR: state_next = WAIT_NONLINEAR;
+              default:     state_next = WAIT_LINEAR;
             endcase
           end
         end
         GAIN_DIVIDE: begin
-          if (divider_done) begin
-            if (!sweep_imag) begin
+          if (linear_free) begin
+            if (sweep_imag) begin
+              state_next = GAIN_WAIT;
+            end else begin
               state_next = SWEEP;
-              sweep_next = SWEEP_GAIN;
               step_index_next = '0;
-            end else begin
-              issue_parity_next = ^FIRST_BIN;
-              state_next = PREFETCH;
             end
           end
         end
-        WAIT_DIVIDER: begin
-          if (!divider_busy && !divider_start) begin
-            state_next = SWEEP;
-            step_index_next = '0;
-            if (follow == AFTER_BINS) begin
-              sweep_next = SWEEP_GRAM;
-            end else begin
-              sweep_next = SWEEP_SQUARE;
-            end
+        GAIN_WAIT: begin
+          if (linear_done) begin
+            state_next = TAKE;
           end
         end
-        WAIT_RESULT: begin
-          if (!result_valid) begin
+        WAIT_NONLINEAR: begin
+          if (nonlinear_started) begin
             state_next = SWEEP;
-            sweep_next = SWEEP_ERROR;
+            sweep_next = SWEEP_SQUARE;
             step_index_next = '0;
+          end
+        end
+        WAIT_LINEAR: begin
+          if (linear_free && rb == LAST_RB) begin
+            state_next = FINISH;
+          end else if (linear_free) begin
+            state_next = TAKE;
           end
         end
         FINISH: begin
-          if (!divider_busy && !divider_start && !linear_pending && !result_valid) begin
+          if (linear_free && !nonlinear_busy && !nonlinear_ready) begin
             state_next = IDLE;
           end
         end
@@ -418,65 +378,32 @@ module rb_unit
     end
   end
 
-  logic [11:0] fetch_location;
-  assign fetch_location = bit_reverse(fetch_bin);
-  assign bin_read = (state == PREFETCH) || (state == BINS);
-  assign bin_odd_bank = ^fetch_bin;
-  assign bin_address = fetch_location[11:1];
-
   always_ff @(posedge clk) begin
     state <= state_next;
     sweep <= sweep_next;
     step_index <= step_index_next;
-    bin_step_index <= bin_step_index_next;
-    issue_parity <= issue_parity_next;
     if (reset) begin
       second_pass <= 1'b0;
-      follow <= AFTER_GAIN_BINS;
       sweep_imag <= 1'b0;
-      bins_left <= '0;
-      fetch_bin <= FIRST_BIN;
-      issue_bin <= FIRST_BIN;
-      prefetch_count <= '0;
       rb <= '0;
-      divider_start <= 1'b0;
-      divide_kind <= DIVIDE_GAIN;
+      linear_start <= 1'b0;
+      linear_gain <= 1'b1;
       done <= 1'b0;
     end else begin
-      divider_start <= 1'b0;
+      linear_start <= 1'b0;
       done <= 1'b0;
-
-      if (fetch_advance) begin
-        fetch_bin <= fetch_bin + 12'd1;
-      end
 
       case (state)
         IDLE: begin
           if (start) begin
             second_pass <= 1'b0;
-            fetch_bin <= FIRST_BIN;
-            issue_bin <= FIRST_BIN;
-            bins_left <= GAIN_BINS;
-            prefetch_count <= '0;
             rb <= '0;
           end
         end
 
-        PREFETCH: begin
-          prefetch_count <= prefetch_count + 2'd1;
-        end
-
-        BINS: begin
-          if (ops_per_bin_last) begin
-            issue_bin <= issue_bin + 12'd1;
-            bins_left <= bins_left - 12'd1;
-            if (bins_left == 12'd1) begin
-              if (second_pass) begin
-                follow <= AFTER_BINS;
-              end else begin
-                follow <= AFTER_GAIN_BINS;
-              end
-            end
+        TAKE: begin
+          if (sums_ready) begin
+            sweep_imag <= 1'b0;
           end
         end
 
@@ -486,71 +413,41 @@ module rb_unit
           end
         end
 
-        DRAIN: begin
-          if (tag_valid == '0) begin
-            case (follow)
-              AFTER_GAIN_BINS: begin
-                sweep_imag <= 1'b0;
-                follow <= AFTER_GAIN_NUMERATOR;
-              end
-              AFTER_GAIN_NUMERATOR: begin
-                divider_start <= 1'b1;
-                divide_kind <= DIVIDE_GAIN;
-              end
-              // only the state moves on
-              AFTER_BINS, AFTER_GRAM, AFTER_ERROR: begin
-              end
-              default: begin
-                divider_start <= 1'b1;
-                divide_kind <= DIVIDE_LINEAR;
-                linear_rb <= rb;
-                if (rb != LAST_RB) begin
-                  rb <= rb + 9'd1;
-                  bins_left <= 12'd12;
-                  prefetch_count <= '0;
-                end
-              end
-            endcase
-          end
-        end
-
+        // the imaginary gain sweep runs while the real part divides
         GAIN_DIVIDE: begin
-          if (divider_done) begin
-            if (!sweep_imag) begin
-              sweep_imag <= 1'b1;
-              follow <= AFTER_GAIN_NUMERATOR;
-            end else begin
-              second_pass <= 1'b1;
-              fetch_bin <= FIRST_BIN;
-              issue_bin <= FIRST_BIN;
-              bins_left <= 12'd12;
-              prefetch_count <= '0;
-            end
+          if (linear_free) begin
+            linear_start <= 1'b1;
+            linear_gain <= 1'b1;
+            linear_imag <= sweep_imag;
+            sweep_imag <= 1'b1;
           end
         end
 
-        WAIT_DIVIDER: begin
-          if (!divider_busy && !divider_start) begin
-            sweep_imag <= 1'b0;
-            if (follow == AFTER_BINS) begin
-              follow <= AFTER_GRAM;
-            end else begin
-              follow <= AFTER_SQUARE;
-            end
+        GAIN_WAIT: begin
+          if (linear_done) begin
+            second_pass <= 1'b1;
           end
         end
 
-        WAIT_RESULT: begin
-          if (!result_valid) begin
-            divider_start <= 1'b1;
-            divide_kind <= DIVIDE_NONLINEAR;
+        WAIT_NONLINEAR: begin
+          if (nonlinear_started) begin
             sweep_imag <= 1'b0;
-            follow <= AFTER_ERROR;
+          end
+        end
+
+        WAIT_LINEAR: begin
+          if (linear_free) begin
+            linear_start <= 1'b1;
+            linear_gain <= 1'b0;
+            linear_rb <= rb;
+            if (rb != LAST_RB) begin
+              rb <= rb + 9'd1;
+            end
           end
         end
 
         FINISH: begin
-          if (!divider_busy && !divider_start && !linear_pending && !result_valid) begin
+          if (linear_free && !nonlinear_busy && !nonlinear_ready) begin
             done <= 1'b1;
           end
         end
@@ -558,6 +455,149 @@ module rb_unit
         default: begin
         end
       endcase
+    end
+  end
+
+  // bin fetch
+  // A bin is read in each cycle of its products, since a bank's read data do not hold. The
+  // gain pass needs no yy, so its bins take three cycles and those of a block four.
+  function automatic logic [11:0] bit_reverse(logic [11:0] value);
+    logic [11:0] reversed;
+    for (int bit_position = 0; bit_position < 12; bit_position++) begin
+      reversed[bit_position] = value[11-bit_position];
+    end
+    return reversed;
+  endfunction
+
+  function automatic bin_product_t next_product(bin_product_t product, logic gain_pass);
+    case (product)
+      PRODUCT_XX: begin
+        if (gain_pass) begin
+          return PRODUCT_CROSS_REAL;
+        end
+        return PRODUCT_YY;
+      end
+      PRODUCT_YY:         return PRODUCT_CROSS_REAL;
+      PRODUCT_CROSS_REAL: return PRODUCT_CROSS_IMAG;
+      default:            return PRODUCT_XX;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_active <= 1'b0;
+      sums_ready <= 1'b0;
+    end else begin
+      if (take) begin
+        sums_ready <= 1'b0;
+      end else if (bins_complete) begin
+        sums_ready <= 1'b1;
+      end
+
+      // the next block's bins run into the sums once the block registers hold the last ones
+      if (state == IDLE && start) begin
+        fetch_active <= 1'b1;
+        fetch_gain <= 1'b1;
+        fetch_bin <= FIRST_BIN;
+        bins_left <= GAIN_BINS;
+        fetch_product <= PRODUCT_XX;
+        fetch_first <= 1'b1;
+      end else if (take && (!second_pass || rb != LAST_RB)) begin
+        fetch_active <= 1'b1;
+        fetch_gain <= 1'b0;
+        if (!second_pass) begin
+          fetch_bin <= FIRST_BIN;
+        end
+        bins_left <= BLOCK_BINS;
+        fetch_product <= PRODUCT_XX;
+        fetch_first <= 1'b1;
+      end else if (fetch_active) begin
+        fetch_product <= next_product(fetch_product, fetch_gain);
+        if (fetch_product == PRODUCT_CROSS_IMAG) begin
+          fetch_bin <= fetch_bin + 12'd1;
+          bins_left <= bins_left - 12'd1;
+          fetch_first <= 1'b0;
+          if (bins_left == 12'd1) begin
+            fetch_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  logic [11:0] fetch_location;
+  assign fetch_location = bit_reverse(fetch_bin);
+  assign bin_read = fetch_active;
+  assign bin_odd_bank = ^fetch_bin;
+  assign bin_address = fetch_location[11:1];
+
+  // fetch tags follow the read to the read registers
+  typedef struct packed {
+    logic         valid;
+    bin_product_t product;
+    logic         first;
+    logic         last;
+  } bin_tag_t;
+
+  bin_tag_t read_tag;
+  bin_tag_t word_tag;
+  logic     read_odd_bank;
+
+  always_ff @(posedge clk) begin
+    read_tag <= {fetch_active, fetch_product, fetch_first, bins_left == 12'd1};
+    word_tag <= read_tag;
+    read_odd_bank <= ^fetch_bin;
+    if (reset) begin
+      read_tag.valid <= 1'b0;
+      word_tag.valid <= 1'b0;
+    end
+  end
+
+  logic [38:0] bin_x_word;
+  logic [38:0] bin_y_word;
+
+  // The bank parity has a copy for each half of each word's select, loaded a cycle ahead, so
+  // that no buffer tree stands between a register and the selects of its 19 bits. The keep
+  // attribute stops synthesis from merging the copies.
+  logic issue_odd_bank [4];
+
+  for (genvar copy = 0; copy < 4; copy++) begin : bank_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      issue_odd_bank[copy] <= read_odd_bank;
+    end
+  end
+
+  assign bin_x_word = {issue_odd_bank[0] ? reference_odd_word[38:20] : reference_even_word[38:20],
+                       issue_odd_bank[1] ? reference_odd_word[19:0] : reference_even_word[19:0]};
+  assign bin_y_word = {issue_odd_bank[2] ? feedback_odd_word[38:20] : feedback_even_word[38:20],
+                       issue_odd_bank[3] ? feedback_odd_word[19:0] : feedback_even_word[19:0]};
+
+  bin_accumulator u_bins (
+    .clk            (clk),
+    .reset          (reset),
+    .valid          (word_tag.valid),
+    .product        (word_tag.product),
+    .first          (word_tag.first),
+    .last           (word_tag.last),
+    .x_real         (bin_x_word[38:20]),
+    .x_imag         (bin_x_word[19:1]),
+    .y_real         (bin_y_word[38:20]),
+    .y_imag         (bin_y_word[19:1]),
+    .complete       (bins_complete),
+    .sum_xx         (sum_xx),
+    .sum_yy         (sum_yy),
+    .sum_cross_real (sum_cross_real),
+    .sum_cross_imag (sum_cross_imag)
+  );
+
+  // block registers
+  always_ff @(posedge clk) begin
+    if (take) begin
+      power_x <= sum_xx;
+      power_y <= 48'(sum_yy);
+      cross_real <= sum_cross_real;
+      cross_imag <= sum_cross_imag;
     end
   end
 
@@ -571,28 +611,6 @@ module rb_unit
     endcase
   endfunction
 
-  logic [38:0] bin_x_word;
-  logic [38:0] bin_y_word;
-
-  // The bank parity has a copy for each half of each word's select, loaded from its next
-  // value, so that no buffer tree stands between a register and the selects of its 19 bits:
-  // through one register and its buffers, the select to the twiddle difference was a path
-  // that held the core clock tree's skew (run 23's record). The keep attribute stops
-  // synthesis from merging the copies.
-  logic issue_odd_bank [4];
-
-  for (genvar copy = 0; copy < 4; copy++) begin : bank_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      issue_odd_bank[copy] <= issue_parity_next;
-    end
-  end
-
-  assign bin_x_word = {issue_odd_bank[0] ? reference_odd_word[38:20] : reference_even_word[38:20],
-                       issue_odd_bank[1] ? reference_odd_word[19:0] : reference_even_word[19:0]};
-  assign bin_y_word = {issue_odd_bank[2] ? feedback_odd_word[38:20] : feedback_even_word[38:20],
-                       issue_odd_bank[3] ? feedback_odd_word[19:0] : feedback_even_word[19:0]};
-
   logic four_chunks;
   assign four_chunks = (sweep == SWEEP_GAIN);
 
@@ -601,14 +619,6 @@ module rb_unit
 
   always_comb begin
     case (step.d_source)
-      D_BIN_X: begin
-        source_real = 20'(signed'(bin_x_word[38:20]));
-        source_imag = 20'(signed'(bin_x_word[19:1]));
-      end
-      D_BIN_Y: begin
-        source_real = 20'(signed'(bin_y_word[38:20]));
-        source_imag = 20'(signed'(bin_y_word[19:1]));
-      end
       D_GAIN: begin
         source_real = gain_real;
         source_imag = gain_imag;
@@ -643,10 +653,6 @@ module rb_unit
   assign sum_conjugate = 21'(select_sum(50'(source_real), ~50'(source_imag), 1'b1));
   assign d_sum = ({21{!step.d_conjugate}} & sum_plain) | ({21{step.d_conjugate}} & sum_conjugate);
 
-  function automatic logic signed [16:0] bin_chunk(logic [18:0] value, logic high);
-    return high ? 17'(signed'(value[18:16])) : {1'b0, value[15:0]};
-  endfunction
-
   logic signed [16:0] weight_real;
   logic signed [16:0] weight_imag;
   logic               sign_negative;
@@ -655,14 +661,6 @@ module rb_unit
 
   always_comb begin
     case (step.w_source)
-      W_BIN_X: begin
-        weight_real = bin_chunk(bin_x_word[38:20], step.w_chunk[0]);
-        weight_imag = bin_chunk(bin_x_word[19:1], step.w_chunk[0]);
-      end
-      W_BIN_Y: begin
-        weight_real = bin_chunk(bin_y_word[38:20], step.w_chunk[0]);
-        weight_imag = bin_chunk(bin_y_word[19:1], step.w_chunk[0]);
-      end
       W_POWER_X: begin
         weight_real = chunk(power_x, step.w_chunk, 1'b0);
         weight_imag = '0;
@@ -707,8 +705,6 @@ module rb_unit
     if (step.init == INIT_ROUND && gain_negative) begin
       issue_init = INIT_ZERO;
     end
-    issue_tag.target = step.target;
-    issue_tag.high = step.high;
     issue_tag.negate = step.negate;
     issue_tag.double_term = step.double_term;
     issue_tag.advance = step.advance;
@@ -724,6 +720,7 @@ module rb_unit
     end else begin
       issue_tag.emit = EMIT_NUMERATOR;
     end
+    issue_tag.gram_last = (sweep == SWEEP_GRAM) && sweep_last;
   end
 
   always_ff @(posedge clk) begin
@@ -741,11 +738,6 @@ module rb_unit
   // accumulate stage
   tag_t accumulate;
   assign accumulate = tag_pipe[3];
-
-  logic signed [49:0] term_real;
-  logic signed [49:0] term_imag;
-  assign term_real = accumulate.high ? 50'(product_real) <<< 16 : 50'(product_real);
-  assign term_imag = accumulate.high ? 50'(product_imag) <<< 16 : 50'(product_imag);
 
   logic signed [39:0] wide_term;
   logic signed [39:0] wide_base;
@@ -769,45 +761,8 @@ module rb_unit
                                accumulate.negate));
   end
 
-  // power and cross real parts are never due in the same cycle and share one adder
-  logic signed [49:0] shared_base;
-  logic signed [49:0] shared_sum;
-
-  always_comb begin
-    case (accumulate.target)
-      TARGET_XX: shared_base = power_x;
-      TARGET_YY: shared_base = 50'(power_y);
-      default:   shared_base = cross_real;
-    endcase
-    shared_sum = select_sum(shared_base, term_real, 1'b0);
-  end
-
   always_ff @(posedge clk) begin
-    if (state == PREFETCH) begin
-      power_x <= '0;
-      power_y <= '0;
-      cross_real <= '0;
-      cross_imag <= '0;
-    end else if (tag_valid[3]) begin
-      case (accumulate.target)
-        TARGET_XX: begin
-          power_x <= shared_sum;
-        end
-        TARGET_YY: begin
-          power_y <= shared_sum[47:0];
-        end
-        TARGET_XY: begin
-          cross_real <= shared_sum;
-          cross_imag <= select_sum(cross_imag, term_imag, 1'b0);
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag_valid[3] && accumulate.target == TARGET_WIDE) begin
+    if (tag_valid[3]) begin
       wide <= wide_next;
       if (accumulate.advance) begin
         case (accumulate.emit)
@@ -820,52 +775,86 @@ module rb_unit
   end
 
   // divisions
-  always_comb begin
-    case (divide_kind)
-      DIVIDE_GAIN:      divider_top = 6'd19;
-      DIVIDE_NONLINEAR: divider_top = 6'd41;
-      default:          divider_top = 6'd50;
-    endcase
-    divider_stop = (divide_kind == DIVIDE_GAIN) ? 6'd0 : result_shift;
-  end
-
-  sequential_divider u_divider (
+  sequential_divider u_linear_divider (
     .clk           (clk),
     .reset         (reset),
-    .start         (divider_start),
-    .top_position  (divider_top),
-    .stop_position (divider_stop),
+    .start         (linear_start),
+    .top_position  (linear_gain ? 6'd19 : 6'd50),
+    .stop_position (linear_gain ? 6'd0 : result_shift),
     .numerator     (numerator),
     .divisor       (power_x_adjusted),
-    .busy          (divider_busy),
-    .done          (divider_done),
-    .quotient      (divider_quotient),
-    .overflow      (divider_overflow)
+    .busy          (linear_busy),
+    .done          (linear_done),
+    .quotient      (linear_quotient),
+    .overflow      (linear_overflow)
   );
+
+  sequential_divider u_nonlinear_divider (
+    .clk           (clk),
+    .reset         (reset),
+    .start         (nonlinear_start),
+    .top_position  (6'd41),
+    .stop_position (result_shift),
+    .numerator     (numerator),
+    .divisor       (power_x_adjusted),
+    .busy          (nonlinear_busy),
+    .done          (nonlinear_done),
+    .quotient      (nonlinear_quotient),
+    .overflow      (nonlinear_overflow)
+  );
+
+  // The nonlinear division starts when the Gram sweep's last column is in the numerator. Its
+  // quotient moves to the result register once the block's linear division has started, which
+  // is after the previous result has left, and it always finishes first, because it starts
+  // earlier and has nine fewer quotient bits.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      nonlinear_due <= 1'b0;
+      nonlinear_start <= 1'b0;
+      nonlinear_started <= 1'b0;
+      nonlinear_ready <= 1'b0;
+    end else begin
+      nonlinear_start <= 1'b0;
+      if (tag_valid[3] && accumulate.gram_last) begin
+        nonlinear_due <= 1'b1;
+      end else if (nonlinear_due && nonlinear_free) begin
+        nonlinear_due <= 1'b0;
+        nonlinear_start <= 1'b1;
+        nonlinear_started <= 1'b1;
+      end
+      if (take) begin
+        nonlinear_started <= 1'b0;
+      end
+      if (nonlinear_done) begin
+        nonlinear_ready <= 1'b1;
+      end else if (nonlinear_ready && linear_pending) begin
+        nonlinear_ready <= 1'b0;
+      end
+    end
+  end
 
   logic signed [19:0] gain_value;
 
   always_comb begin
     logic negative;
-    negative = sweep_imag ? cross_imag[49] : cross_real[49];
-    if (divider_overflow) begin
+    negative = linear_imag ? cross_imag[49] : cross_real[49];
+    if (linear_overflow) begin
       gain_value = negative ? -20'sd524288 : 20'sd524287;
     end else begin
-      gain_value = negative ? -20'(divider_quotient[18:0]) : 20'(divider_quotient[18:0]);
+      gain_value = negative ? -20'(linear_quotient[18:0]) : 20'(linear_quotient[18:0]);
     end
   end
 
-
   always_ff @(posedge clk) begin
-    if (divider_done && divide_kind == DIVIDE_GAIN) begin
-      if (sweep_imag) begin
+    if (linear_done && linear_gain) begin
+      if (linear_imag) begin
         gain_imag <= gain_value;
       end else begin
         gain_real <= gain_value;
       end
     end
-    if (divider_done && divide_kind == DIVIDE_NONLINEAR) begin
-      result_nonlinear <= divider_overflow ? '1 : divider_quotient;
+    if (nonlinear_ready && linear_pending) begin
+      result_nonlinear <= nonlinear_overflow ? '1 : nonlinear_quotient;
     end
   end
 
@@ -876,11 +865,12 @@ module rb_unit
       linear_pending <= 1'b0;
       event_result_saturated <= 1'b0;
     end else begin
-      event_result_saturated <= divider_done && divider_overflow && (divide_kind != DIVIDE_GAIN);
-      if (divider_start) begin
-        linear_pending <= (divide_kind == DIVIDE_LINEAR);
+      event_result_saturated <= (nonlinear_done && nonlinear_overflow)
+                                || (linear_done && linear_overflow && linear_pending);
+      if (linear_start) begin
+        linear_pending <= !linear_gain;
       end
-      if (divider_done && linear_pending) begin
+      if (linear_done && linear_pending) begin
         result_valid <= 1'b1;
         linear_pending <= 1'b0;
       end else if (result_ready) begin
@@ -891,6 +881,6 @@ module rb_unit
 
   assign result_rb = linear_rb;
   assign result_last = (linear_rb == LAST_RB);
-  assign result_linear = divider_overflow ? '1 : divider_quotient;
+  assign result_linear = linear_overflow ? '1 : linear_quotient;
 
 endmodule

@@ -15,6 +15,11 @@ package wear_evm_pkg;
   parameter logic [15:0] CADENCE_STEP = 16'd49152;
   parameter logic [15:0] CADENCE_MODULUS = 16'd53125;
 
+  // products of the rb unit's bin datapath, one a cycle
+  typedef enum logic [1:0] {
+    PRODUCT_XX, PRODUCT_YY, PRODUCT_CROSS_REAL, PRODUCT_CROSS_IMAG
+  } bin_product_t;
+
   // carry-select add in four 13-bit segments, each formed for both carries, to keep the carry
   // chain short; the and-or picks stop synthesis from folding a segment pair back into one adder
   function automatic logic [49:0] select_sum(logic [49:0] a, logic [49:0] b, logic carry_in);
