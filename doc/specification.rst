@@ -216,7 +216,7 @@ Transform
    Each stage halves the values, so 12 stages scale the transform by 1/4,096 and the 19-bit words cannot overflow in the sums. The difference path is clamped after its product with the twiddle.
 
 RB unit
-   The RB unit reads one bin of each capture a cycle in bit-reversed address order and makes two passes. The first accumulates xx and xy over all 3,276 occupied bins and forms the complex gain G by sequential division. The gain removes the loop's gain and phase, so a rotated but linear channel reports a small linear error. The second pass accumulates Sxx, Syy and Sxy over the 12 bins of each resource block and computes both results with shared multipliers and a sequential divider. The 273 results have the time of a whole symbol (about 37,900 core cycles), which allows more than 130 cycles a result.
+   The RB unit reads the bins of both captures in bit-reversed address order and makes two passes. A bin datapath of two 19 x 20 multipliers forms one bin product a cycle (xx, yy, or one part of xy) and adds it to its sum, and a bin's words are read again in each cycle of its products. The first pass accumulates xx and xy over all 3,276 occupied bins, three cycles a bin, and forms the complex gain G by sequential division, about 9,900 core cycles in all. The gain removes the loop's gain and phase, so a rotated but linear channel reports a small linear error. The second pass accumulates Sxx, Syy and Sxy over the 12 bins of each resource block, four cycles a bin, while the shared multiplier and two sequential dividers finish the block before it: one divider forms the nonlinear quotient as soon as the block's Gram sum is complete, and the other, which also forms the gain, the linear quotient after the square sweep. A result then takes 55 core cycles at any shift, so the last of the 273 results leaves about 25,000 core cycles after the transform's end, within the time of a symbol (about 37,900 core cycles).
 
 .. list-table:: Widths in the RB unit
    :header-rows: 1
@@ -399,7 +399,7 @@ From run 17 the core clock tree is the designed trunk above, and the RTL has one
 
 After run 20c the RTL was changed at three register groups of the spectral unit, because the clock what-if (``make clock-whatif``) showed that with every core sink moved to within the skew limit of the latest, 19 endpoints of run 20c fail setup, all starting at these groups. Each change keeps the function cycle for cycle:
 
-* The RB unit's step (operand selects and table entries of its two passes) is a register, loaded from a decode of the sequencer's next state, sweep, step index and bin step index, where it was decoded from their current values in the same cycle as its use. The sequencer's registers load the same next values.
+* The RB unit's step (operand selects and table entries of its two passes) is a register, loaded from a decode of the sequencer's next sweep and step index, where it was decoded from their current values in the same cycle as its use. The sequencer's registers load the same next values.
 * The RB unit's bank parity (which of the two bin words is the odd bank) has four copies, one for each half of each bin word's select, each loaded from the parity's next value and kept apart in synthesis.
 * The transform's data differences use the carry-select adder of the RB unit (``wear_evm_pkg::select_sum``), where synthesis had built a ripple of majority gates behind the word select.
 
