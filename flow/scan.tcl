@@ -105,13 +105,20 @@ foreach domain $domain_order {
 }
 
 # cut into balanced chains
+# No ring flop may end a chain (see the chain ends below), so a cut that
+# falls among the ring's flops moves on past them, and the chains after it
+# share what is left.
 set total [llength $order]
 set chains {}
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-  lappend chains [lrange $order $first [expr {$first + $length - 1}]]
-  incr first $length
+  set left [expr {$chain_count - $chain}]
+  set last [expr {$first + ($total - $first + $left - 1) / $left - 1}]
+  while {$chain < $chain_count - 1 && [dict get $domain_of [lindex $order $last]] eq "ring_clk"} {
+    incr last
+  }
+  lappend chains [lrange $order $first $last]
+  set first [expr {$last + 1}]
 }
 
 # chain ends beside the scan pins
