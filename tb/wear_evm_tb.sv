@@ -1041,10 +1041,15 @@ module wear_evm_tb;
                      name, case_samples, ref_offset, capture_offset, result_shift, batch_count, mark));
     endtask
 
+    // Parts 0 to 6 stay staged after a part 7 write, so a word whose lower parts repeat the last
+    // word's needs part 7 alone.
     static task load_twiddles(input logic [127:0] table_words [0:255]);
-      for (int word = 0; word < 256; word++)
-        for (int part = 0; part < 8; part++)
-          ring_write(TWIDDLE_WINDOW + 16'(word * 8 + part), table_words[word][16 * part +: 16]);
+      for (int word = 0; word < 256; word++) begin
+        if (word == 0 || table_words[word][111:0] != table_words[word - 1][111:0])
+          for (int part = 0; part < 7; part++)
+            ring_write(TWIDDLE_WINDOW + 16'(word * 8 + part), table_words[word][16 * part +: 16]);
+        ring_write(TWIDDLE_WINDOW + 16'(word * 8 + 7), table_words[word][127:112]);
+      end
     endtask
 
     // capture command
@@ -1266,6 +1271,20 @@ module wear_evm_tb;
       ring_read(ADDRESS_MATRIX_STATUS, value);
       if (value[0] !== 1'b1)
         fail("MATRIX_STATUS.READY cleared without a write");
+    endtask
+
+    // A later scenario of the same run starts from a dropped release, so that its core reset finds
+    // the egress idle, and keeps its own batches and results.
+    static task close_scenario();
+      drop_by_enable();
+      settle_after_drop();
+      batches.delete();
+      result_count = 0;
+      result_total = 0;
+      result_unexpected = 0;
+      first_result_cycle = -1;
+      last_result_cycle = -1;
+      transform_end_cycle = -1;
     endtask
 
     // lane skews and window edges
@@ -2758,7 +2777,11 @@ module wear_evm_tb;
       "workload": bench::run_scenario("workload", 1);
       "tone": bench::run_scenario("tone", 0);
       "linear": bench::run_scenario("linear", 0);
-      "inverted": bench::run_scenario("inverted", 0);
+      "inverted": begin
+        bench::run_scenario("inverted", 0);
+        bench::close_scenario();
+        bench::run_scenario("large_bins", 0);
+      end
       "earliest_capture": bench::run_scenario("earliest_capture", 0);
       "latest_capture": bench::run_scenario("latest_capture", 0);
       "skew": bench::run_skew();
