@@ -1117,24 +1117,33 @@ module wear_evm_tb;
       $display("FIGURE release_latency %0d", worst);
     endfunction
 
-    // A ring reset cuts a twiddle write that the transform holds. The word is rewritten with its loaded
-    // value, so the transform in progress and its results are unchanged whichever copy lands.
-    static task ring_reset_during_held_write(input logic [127:0] twiddle_word, input int word);
+    // waits for the transform, then writes parts 0 to 6 of a twiddle word
+    static task stage_during_transform(input logic [127:0] twiddle_word, input int word, output bit running);
       logic [15:0] state;
-      bit answered;
-      packet_t response;
-      longint latency;
       longint deadline;
       deadline = core_cycle + 100000;
       state = '0;
       while ((state & STATE_TRANSFORM) == 0 && core_cycle < deadline)
         ring_read(ADDRESS_STATE, state);
-      if ((state & STATE_TRANSFORM) == 0) begin
+      running = (state & STATE_TRANSFORM) != 0;
+      if (!running) begin
         fail("transform never seen running");
         return;
       end
       for (int part = 0; part < 7; part++)
         ring_write(TWIDDLE_WINDOW + 16'(word * 8 + part), twiddle_word[16 * part +: 16]);
+    endtask
+
+    // A ring reset cuts a twiddle write that the transform holds. The word is rewritten with its loaded
+    // value, so the transform in progress and its results are unchanged whichever copy lands.
+    static task ring_reset_during_held_write(input logic [127:0] twiddle_word, input int word);
+      bit answered;
+      packet_t response;
+      longint latency;
+      bit running;
+      stage_during_transform(twiddle_word, word, running);
+      if (!running)
+        return;
       ring_request(WRITE, TWIDDLE_WINDOW + 16'(word * 8 + 7), twiddle_word[127:112], 24, answered, response, latency);
       if (answered)
         fail("twiddle write during a transform answered without waiting");
@@ -1166,21 +1175,13 @@ module wear_evm_tb;
     // The transform holds a twiddle write until it ends, so the answer marks its end. The word is
     // rewritten with its loaded value.
     static task time_transform_end(input logic [127:0] twiddle_word, input int word);
-      logic [15:0] state;
       bit answered;
       packet_t response;
       longint latency;
-      longint deadline;
-      deadline = core_cycle + 100000;
-      state = '0;
-      while ((state & STATE_TRANSFORM) == 0 && core_cycle < deadline)
-        ring_read(ADDRESS_STATE, state);
-      if ((state & STATE_TRANSFORM) == 0) begin
-        fail("transform never seen running");
+      bit running;
+      stage_during_transform(twiddle_word, word, running);
+      if (!running)
         return;
-      end
-      for (int part = 0; part < 7; part++)
-        ring_write(TWIDDLE_WINDOW + 16'(word * 8 + part), twiddle_word[16 * part +: 16]);
       ring_request(WRITE, TWIDDLE_WINDOW + 16'(word * 8 + 7), twiddle_word[127:112], 200000, answered, response, latency);
       if (!answered || response.header[11:10] != RESPONSE)
         fail($sformatf("twiddle write during a transform answered %0d with %h", answered, response));
