@@ -79,7 +79,7 @@ Samples flow from west to east. The lane write sides run on their own recovered 
 
 The counts are from a hierarchical synthesis of the same RTL with the flow's settings at ``MAC_COLUMNS`` = 1, in which each unit of the table is kept as one module. They add to 64,905 cells against 60,409 in the flow's flat netlist (8 of them SRAM macros). Flat synthesis merges logic across the unit boundaries, mostly inverters at the unit ports, so the rows are about 7% high on average and the flat and placed counts are the totals to plan with.
 
-The first estimate of about 50,000 placed cells was low. The size plan is now about 60,500 placed cells at one column, the smallest setting of ``MAC_COLUMNS`` (package ``wear_evm_pkg``, 1 to 4). Run 17 places 60,552 standard cells, not counting macros and tap, fill and decap cells. The spectral unit and the decimators are the two largest contributors. The spectral unit contains the butterfly's exact 20 x 17 complex multiplier and the RB unit with its sequential divider, about 6,200 and 8,700 cells when every module is kept in synthesis. Nearly all of each decimator is its three halfband stages, whose delay lines and accumulators of 22 to 30 bits are held in about 1,500 flops a decimator. By the same measure a further correlation column would add about 5,100 cells.
+The first estimate of about 50,000 placed cells was low. The size plan is now about 65,500 placed cells at one column, the smallest setting of ``MAC_COLUMNS`` (package ``wear_evm_pkg``, 1 to 4). Run 32 places 65,507 standard cells, not counting macros and tap, fill and decap cells, about 5,300 more than the same stage of run 31 before the RB unit had its bin datapath and second divider. The spectral unit and the decimators are the two largest contributors. The spectral unit contains the butterfly's exact 20 x 17 complex multiplier and the RB unit with its bin datapath and two sequential dividers. Nearly all of each decimator is its three halfband stages, whose delay lines and accumulators of 22 to 30 bits are held in about 1,500 flops a decimator. By the same measure a further correlation column would add about 5,100 cells.
 
 .. list-table:: Standard cells of run 17 by stage
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c, 29 and 30 give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it, and runs 21, 23 and 24 those of their ECO stage alone. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c, 29, 30 and 32 give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it, and runs 21, 23 and 24 those of their ECO stage alone. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +358,28 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 10,833
      - 66,272 with the clock trees and hold buffers
      - ``29_eco_rebuild.rst``
+   * - 31
+     - ``57f343a`` (release 1.2's RTL with the SRAM check derate), clone with ``build/`` empty
+     - detailed route, stopped by hand when the mended RTL was ready; placement -33.9 ps, clock stage +0.1 ps setup and +2.7 ps fast hold, global route -80.7 ps and -11.5 ps fast hold (estimates)
+     - -33.9
+     - not read
+     - -11.5 (fast, global route, estimate)
+     - 0
+     - not run
+     - not read
+     - 60,159
+     - ``31_mends.rst``
+   * - 32
+     - ``75a6b81`` through placement, ``bda20d1`` from the scan stage, ``157d2d5`` for the sign-off run (testbench only changed), ``build/`` empty at its start
+     - ``make signoff``: stopped at scan on a chain cut, then from scan through both ECO rounds (0 markers each, no closing pass), GDS, views and the whole sign-off run (SIGNOFF FAIL: 27 passed, ``rtl`` failed) and the project's checks
+     - +15.5 (sign-off +15.5)
+     - 0.0
+     - +4.9 (fast, functional, sign-off); +0.05 in shift mode
+     - 0
+     - 0
+     - 11,655
+     - 71,723 with the clock trees and hold buffers
+     - ``31_mends.rst``
 
 Core clock figures
 ------------------

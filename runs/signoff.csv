@@ -2,8 +2,8 @@ name,figure,value
 wear_evm,batch_column_cycles,3528
 wear_evm,bench_batch_cycles,3528
 wear_evm,bench_columns,1
-wear_evm,bench_egress_cycles,145869
-wear_evm,bench_egress_samples,134960
+wear_evm,bench_egress_cycles,113024
+wear_evm,bench_egress_samples,104571
 wear_evm,bench_release_latency,5
 wear_evm,bench_release_latency_all_resets,5
 wear_evm,bench_release_latency_core_reset,5
@@ -16,17 +16,17 @@ wear_evm,bench_release_latency_ring_reset,5
 wear_evm,bench_release_latency_skew0,5
 wear_evm,bench_release_latency_skew1,5
 wear_evm,bench_release_latency_skew2,5
-wear_evm,cell_area_um2,10833.2
+wear_evm,cell_area_um2,11655.2
 wear_evm,core_area_um2,51130.6
 wear_evm,die_area_um2,55451.1
-wear_evm,excepted_endpoints,1169
+wear_evm,excepted_endpoints,1177
 wear_evm,exceptions,16
-wear_evm,hold_slack_ns,0.005302
+wear_evm,hold_slack_ns,5.2e-05
 wear_evm,max_delays_ns,3.72353
 wear_evm,period_ns,0.941176
-wear_evm,power_mw,63.5488
+wear_evm,power_mw,63.5772
 wear_evm,release_latency_spread,0
-wear_evm,setup_slack_ns,0.009762
-wear_evm,synth_cells,60599
-wear_evm,timed_endpoints,54132
-wear_evm,wire_length_um,520344
+wear_evm,setup_slack_ns,0.015456
+wear_evm,synth_cells,66616
+wear_evm,timed_endpoints,57038
+wear_evm,wire_length_um,541838
