@@ -558,8 +558,9 @@ module rb_unit
 
   // The bank parity has a copy for each half of each word's select, loaded a cycle ahead, so
   // that no buffer tree stands between a register and the selects of its 19 bits. The keep
-  // attribute stops synthesis from merging the copies.
-  logic issue_odd_bank [4];
+  // attribute stops synthesis from merging the copies. The copies are a packed vector, so that a
+  // copy's bit number is its name in the RTL and in the netlist alike.
+  logic [3:0] issue_odd_bank;
 
   for (genvar copy = 0; copy < 4; copy++) begin : bank_copy
     (* keep *)
