@@ -188,17 +188,24 @@ proc extract_routed {spef} {
 # ref_valid missed hold at the fast corner by 5.7 ps in shift mode on run 26
 # while the functional mode passed. A second minimum delay from the register
 # nearest that mean lets hold repair see the shift-mode case, as it does for
-# the scan inputs. It is called once parasitics are known, and once a session.
+# the scan inputs. That register arrives up to its distance from the mean away
+# from it at some corner, and where it came later, hold repair met its margin
+# against a later input than shift mode's: ref_valid kept 0.05 ps of hold at
+# the fast corner in shift mode on run 32 after a repair to 5 ps, with the
+# register 4.0 ps from the mean. The minimum delay is therefore taken that
+# distance early, which is never later than the mean at any corner. It is
+# called once parasitics are known, and once a session.
 proc hold_core_inputs {} {
   if {[info exists ::core_inputs_held]} {
     return
   }
   set ::core_inputs_held 1
   lassign [all_register_reference] reference off means all
+  set early [sta::time_sta_ui $off]
   set core_inputs [get_ports {ref_valid ref_data* ref_frame ref_symbol mf_strobe res_ready}]
-  set_input_delay -clock core_clk -reference_pin $reference -min 0 -add_delay $core_inputs
-  puts [format "core inputs also held from %s, %.1f ps from the mean of all registers" \
-    [get_full_name $reference] [sta::time_sta_ui $off]]
+  set_input_delay -clock core_clk -reference_pin $reference -min [expr {-$early}] -add_delay $core_inputs
+  puts [format "core inputs also held from %s, %.1f ps from the mean of all registers and as early" \
+    [get_full_name $reference] $early]
 }
 
 # worst setup at the slow corner and hold at both, over every clock
