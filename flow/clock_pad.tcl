@@ -187,9 +187,15 @@ proc pad_early_branches {clock buffer delays margin_ps guards branch_guards ceil
     # A branch held by one sink's setup slack leaves its other sinks early:
     # each sink that it drives directly gets a chain of its own, as far as
     # its own gap and slack allow, unless the branch leads to the latest sink.
+    # An sram gets none: a pad's delay figures hold for a flop's clock pin, and
+    # run 33's last round, with a pad in front of each feedback capture sram,
+    # estimated -209 ps of hold at their inputs.
     set node_output [[$pin getInst] findITerm [expr {[string match ICG* [[[$pin getInst] getMaster] getName]] ? "GCLK" : "Y"}]]
     if {![dict exists $kept [[$node_output getNet] getName]]} {
       foreach sink $sinks {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          continue
+        }
         set sink_name [[$sink getInst] getName]
         set sink_arrival [dict get $arrival $sink_name]
         if {[lindex $sink_arrival 0] + [lindex $above 0] >= [lindex $limits 0] - $sink_window_ps} {
