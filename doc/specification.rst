@@ -381,7 +381,7 @@ A gate's path has the same length when it hangs one level ahead: the tap of gate
 
 The design aim is about 335 ps of insertion and 65 ps of skew at the slow corner, judged with the clock report at the clock stage and after global route at both corners before detailed routing starts. The late arrivals at the slow corner run about 1.07 times the mean of early and late arrival (run 25's clock stage: 341.4 ps late at the sink whose mean is 318.6 ps), so the aim is a latest sink near 313 ps and every sink within about 60 ps of it, as the mean of early and late arrival. Every tap more than 8 ps off the median costs hold buffers on the paths between it and its neighbours.
 
-After detailed routing the ECO stage mends the early residue on the extracted routes. A branch whose latest sink lies more than 40 ps (35 ps at the fast corner) below the tree's latest sink gets a chain of BUFx2 pads in front of it, as many as fit below that bound, and a sink that stays more than 20 ps below it gets a chain of its own. A pad is put only where the setup slack of the paths that start below it keeps 10 ps after it, and no branch is raised past 320 ps at the slow corner. A gate whose leaf tree still reaches past 320 ps drives its first buffer's loads itself. Run 17b (clock stage 408.5 ps of insertion and 213.1 ps of skew with the cross-view measure) and runs 20c to 24 (run records) show why the balance is built at the clock stage and not by pads: pads that build it move thousands of sinks and leave the router with markers.
+After detailed routing the ECO stage mends the early residue on the extracted routes. A branch whose latest sink lies more than 40 ps (35 ps at the fast corner) below the tree's latest sink gets a chain of BUFx2 pads in front of it, as many as fit below that bound, and a flop that stays more than 20 ps below it gets a chain of its own. An SRAM gets no chain of its own, because the pads' delays were measured in front of a flop's clock pin. A pad is put only where the setup slack of the paths that start below it keeps 10 ps after it, and no branch is raised past 320 ps at the slow corner. A gate whose leaf tree still reaches past 320 ps drives its first buffer's loads itself. Run 17b (clock stage 408.5 ps of insertion and 213.1 ps of skew with the cross-view measure) and runs 20c to 24 (run records) show why the balance is built at the clock stage and not by pads: pads that build it move thousands of sinks and leave the router with markers.
 
 Timing budget
 -------------

@@ -83,7 +83,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 | `make function` | testbench, coverage and mutants through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow's front stages |
 | `make scan`, `make cts`, `make global-route`, `make route`, `make gds` | the back-end stages |
-| `make eco`, `make eco-last` | the ECO stage on the routed database: a first round from `route/route.odb` to `eco/eco.odb` and a last round from there to `final/final.odb` (scan chains mended where a domain's part ends on a synchronizer's first stage, slow clock branches moved to their loads, SRAMs given leaf buffers of their own, early core clock branches padded to within 40 ps of the latest sink, core_clk port registers moved or delayed towards the mean arrival, then slew and timing repair on extracted parasitics with the core inputs also held as shift mode holds them, by sizing, pin swaps and cloning with 15 ps and 10 ps of setup and 5 ps of hold in hand); every net of a cell whose place, master, orientation or pin-to-net map changed, and of its abutting neighbours, is routed again; each round prints its estimate against its extracted parasitics, and the last repeats sizing and hold repair on its own extraction until 8 ps of setup and 3 ps of hold stand |
+| `make eco`, `make eco-last` | the ECO stage on the routed database: a first round from `route/route.odb` to `eco/eco.odb` and a last round from there to `final/final.odb` (scan chains mended where a domain's part ends on a synchronizer's first stage, slow clock branches moved to their loads, SRAMs given leaf buffers of their own, early core clock branches padded to within 40 ps of the latest sink (no pad in front of an SRAM's own clock pin), core_clk port registers moved or delayed towards the mean arrival, then slew and timing repair on extracted parasitics with the core inputs also held as shift mode holds them, from the register nearest the mean of all registers and as early as it lies from that mean, by sizing, pin swaps and cloning with 15 ps and 10 ps of setup and 5 ps of hold in hand); every net of a cell whose place, master, orientation or pin-to-net map changed, and of its abutting neighbours, is routed again; each round prints its estimate against its extracted parasitics, and the last repeats sizing and hold repair on its own extraction until 8 ps of setup and 3 ps of hold stand |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, a late and an early Liberty library at the slow and the fast corner (each corner in a session of its own), netlist, SPEF at each corner, the SDC of both modes and the pin table |
 | `make views-check`, `make views-check-demo` | the views read back in OpenROAD, OpenSTA and KLayout, and the model compared with the routed block; and the same checks on bad inputs, which must fail |
 | `make signoff` | everything from a clean checkout to the views, then the whole `signoff run` (recorded in `runs/signoff.csv`), the clock, pointer-bus and SLVT reports and the shift exception's proof, the views read back, the scan shift simulation and the four-state check |
