@@ -113,7 +113,7 @@ The shift-mode hold of the reference input at the fast corner, +0.05 ps, is belo
 Not done
 --------
 
-* The cause of the ``rtl`` check's differences (above).
+* The cause of the ``rtl`` check's differences (above). It was traced afterwards to the names of the RB unit's bank parity copies (``33_rtl_names.rst``).
 * No fresh clone of the release commit was built, and the flow is not byte-repeatable, so a rebuild may differ by some picoseconds.
 * ``signoff run --release`` was not run on run 32.
 

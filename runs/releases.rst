@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is named by its commit. Its figures come from one ``make signoff`` in a fresh clone of that commit with ``build/`` empty, which writes the databases, the views and ``runs/signoff.csv`` and runs the project's own checks. Releases 1.0, 1.1 and 1.2.1 did not keep to this, as their rows say.
+Each release is named by its commit. Its figures come from one ``make signoff`` in a fresh clone of that commit with ``build/`` empty, which writes the databases, the views and ``runs/signoff.csv`` and runs the project's own checks. Releases 1.0, 1.1, 1.2.1 and 1.2.2 did not keep to this, as their rows say.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,12 @@ Each release is named by its commit. Its figures come from one ``make signoff`` 
    * - 1.2.1
      - ``157d2d5``
      - 32 (``make signoff`` in the working checkout with ``build/`` empty at its start; stopped at the scan stage, mended, and continued from that stage with the earlier stages kept by content key; not a fresh clone; ``runs/31_mends.rst``)
-     - SIGNOFF FAIL, 27 passed, ``rtl`` failed (79 registers of the RB unit's bin datapath read as differing, cause not traced); ``--release`` not run
+     - SIGNOFF FAIL, 27 passed, ``rtl`` failed (79 registers of the RB unit's bin datapath read as differing; traced in run 33 to the names of the bank parity copies); ``--release`` not run
      - all pass (core clock 323.4 ps insertion, 67.0 ps skew within one view at the slow corner; pointer buses, SLVT, shift exception proof on 372 pins, scan shift of 16 chains, four-state); ``make views-check`` fails on the GDS's empty SRAM cells only
      - no
+   * - 1.2.2
+     - ``724d467``
+     - 33 (``make signoff`` in the working checkout from synthesis on; stopped in the last ECO round, mended, and continued from the first ECO round with the earlier stages kept by content key; a second whole ``signoff run`` after the pending list was emptied; not a fresh clone; ``runs/33_rtl_names.rst``)
+     - SIGNOFF PASS, 28 passed; ``--release`` not run
+     - all pass (core clock 332.9 ps insertion, 70.4 ps skew within one view at the slow corner; setup +15.7 ps, hold +5.0 ps; pointer buses, SLVT, shift exception proof on 372 pins, scan shift of 16 chains, four-state); ``make views-check`` fails on the GDS's empty SRAM cells only
+     - yes

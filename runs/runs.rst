@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c, 29, 30 and 32 give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it, and runs 21, 23 and 24 those of their ECO stage alone. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
+One row a run of the flow. WNS and TNS are core_clk setup at the slow corner with derates and uncertainty, with placement parasitics and ideal clocks. Run 05 is on the run 01 netlist. Runs 05 to 09 give their slack after the clock tree and global route, with estimated parasitics. Run 12 is the first whose router finished (one violation after 2 h 25 min), run 13 the first with none (2 h 10 min). Run 14 is run 13's routed database through the ECO stage of a later commit, and its WNS and hold come from the ECO stage's extracted parasitics, as do run 17e's.  Runs 20a to 20c, 29, 30, 32 and 33 give the WNS and hold of their ECO stage on extracted parasitics, with the sign-off figure beside it, and runs 21, 23 and 24 those of their ECO stage alone. Run 17r is run 17b's routed database judged without the ECO stage. Run 07's router left 27,960 violations after its first pass and 5,034 after its second, run 09's 27,738 and 4,898, and the DRC column gives those counts.
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +380,17 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - 11,655
      - 71,723 with the clock trees and hold buffers
      - ``31_mends.rst``
+   * - 33
+     - ``d0bc2d7`` from synthesis, ``3ce5c07`` from the scan stage, ``f56e708`` from the first ECO round, ``724d467`` for the second sign-off run (pending list only changed); ``build/`` held run 32's stages, replaced by content key
+     - ``make signoff``: stopped in the last ECO round on the SRAM clock pads, then from the first ECO round through both rounds and a closing pass (0 markers each), GDS, views, the whole sign-off run (``rtl`` failed only on the pending list's two rows) and the project's checks; a second whole sign-off run with the list emptied: SIGNOFF PASS, 28 passed
+     - +15.7 (sign-off +15.7)
+     - 0.0
+     - +5.0 (fast, both modes, sign-off)
+     - 0
+     - 0
+     - 11,691
+     - 72,226 with the clock trees and hold buffers
+     - ``33_rtl_names.rst``
 
 Core clock figures
 ------------------
@@ -441,3 +452,7 @@ Insertion is the latest late arrival at the slow corner. Skew in view is the lat
      - 316.8
      - 71.5 / 44.5
      - 105.2 / 75.8
+   * - 33, final
+     - 332.9
+     - 70.4 / 55.0
+     - 106.2 / 90.5
