@@ -5,7 +5,7 @@ Wear-EVM is delivered to the front-end SoC as one hard block, ``wear_evm``, of 2
 
 Figures come from run 33, the release run of release 1.2.2 (commit ``724d467``), unless the text says otherwise. Release 1.2.2 carries the four RTL mends of release 1.2.1 and the 10% derate of the SRAM models' setup and hold checks. It also names the RB unit's bank parity copies so that the sign-off comparison with the RTL pairs them, and changes two steps of the ECO (the core inputs' shift-mode hold and the clock pads). Run 33 is ``make signoff`` in the working checkout, from synthesis on, not in a fresh clone. Its last ECO round was stopped once, and the same command then went on from the first ECO round with the earlier stages kept by their content keys, through the GDS and the views to the whole ``signoff run`` and the project's own checks. Release 1.2.1 is commit ``157d2d5``, run 32, and release 1.2 is commit ``fb8bbab``, run 30.
 
-The whole ``signoff run`` inside ``make signoff`` failed only on the two ``rtl`` rows that ``signoff/pending`` still held from release 1.2.1, under which nothing failed. With the list emptied, a second whole ``signoff run`` of the same build ended ``SIGNOFF PASS wear_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, so the block is signed off at release 1.2.2. ``signoff run --release`` was last taken on run 30's build. Setup in the functional mode passes by 15.7 ps at the slow corner (``u_array.column_slice[0].u_column.b_imag[5]`` into ``partial_imag_sum[5]``). Hold at the fast corner passes by 5.0 ps in both modes (``u_basis.feedback_delay[90]`` into the scan input of ``u_basis.feedback_delay[136]``). The project's clock report passes, with the core clock tree within the specification's limits for insertion and skew (see Port timing). Its reports of pointer spread, SLVT share and shift exceptions, the scan shift check on all 16 chains and the four-state reset check pass as well. ``make views-check`` fails on the empty SRAM cells of the GDS alone (see Views), so ``make signoff`` ends with an error.
+The whole ``signoff run`` inside ``make signoff`` failed only on the two ``rtl`` rows that ``signoff/pending`` still held from release 1.2.1, under which nothing failed. With the list emptied, a second whole ``signoff run`` of the same build ended ``SIGNOFF PASS wear_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, so the block is signed off at release 1.2.2. ``signoff run --release`` on the same build ended ``SIGNOFF PASS wear_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (33 of 33 recorded figures within bounds). Setup in the functional mode passes by 15.7 ps at the slow corner (``u_array.column_slice[0].u_column.b_imag[5]`` into ``partial_imag_sum[5]``). Hold at the fast corner passes by 5.0 ps in both modes (``u_basis.feedback_delay[90]`` into the scan input of ``u_basis.feedback_delay[136]``). The project's clock report passes, with the core clock tree within the specification's limits for insertion and skew (see Port timing). Its reports of pointer spread, SLVT share and shift exceptions, the scan shift check on all 16 chains and the four-state reset check pass as well. ``make views-check`` fails on the empty SRAM cells of the GDS alone (see Views), so ``make signoff`` ends with an error.
 
 Release 1.1 names commit ``2c55bb3``, whose signed-off database (run 27) that commit does not rebuild. Run 27 kept the stages of run 26 up to the ECO's last round and ran a last fix stage on that round's output, and run 28, a fresh clone of ``2c55bb3`` on another machine, stopped in that fix stage with RSZ-0074 after reading -7.2 ps of setup at ``u_spectral.d_sum[20]``. Release 1.2 changes the ECO stages only (``runs/29_eco_rebuild.rst``).
 

@@ -84,6 +84,11 @@ The operand registers that run 32 read as differing are proved equal to the RTL.
    PASS  rtl          7 of 7 items passed, 1831 s
    SIGNOFF PASS wear_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run --release`` on the same build, also in its own output folder, then ended::
+
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS wear_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 
@@ -118,5 +123,4 @@ Not done
 --------
 
 * No fresh clone of the release commit was built, and the flow is not byte-repeatable, so a rebuild may differ by some picoseconds.
-* ``signoff run --release`` was not run on run 33.
 * The core clock's skew at the slow corner, 70.4 ps, misses the design aim of 65 ps by 5.4 ps (limit 80 ps). Its cause was not traced.

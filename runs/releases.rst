@@ -39,6 +39,6 @@ Each release is named by its commit. Its figures come from one ``make signoff`` 
    * - 1.2.2
      - ``724d467``
      - 33 (``make signoff`` in the working checkout from synthesis on; stopped in the last ECO round, mended, and continued from the first ECO round with the earlier stages kept by content key; a second whole ``signoff run`` after the pending list was emptied; not a fresh clone; ``runs/33_rtl_names.rst``)
-     - SIGNOFF PASS, 28 passed; ``--release`` not run
+     - SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 29 passed
      - all pass (core clock 332.9 ps insertion, 70.4 ps skew within one view at the slow corner; setup +15.7 ps, hold +5.0 ps; pointer buses, SLVT, shift exception proof on 372 pins, scan shift of 16 chains, four-state); ``make views-check`` fails on the GDS's empty SRAM cells only
      - yes

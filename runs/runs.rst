@@ -382,7 +382,7 @@ One row a run of the flow. WNS and TNS are core_clk setup at the slow corner wit
      - ``31_mends.rst``
    * - 33
      - ``d0bc2d7`` from synthesis, ``3ce5c07`` from the scan stage, ``f56e708`` from the first ECO round, ``724d467`` for the second sign-off run (pending list only changed); ``build/`` held run 32's stages, replaced by content key
-     - ``make signoff``: stopped in the last ECO round on the SRAM clock pads, then from the first ECO round through both rounds and a closing pass (0 markers each), GDS, views, the whole sign-off run (``rtl`` failed only on the pending list's two rows) and the project's checks; a second whole sign-off run with the list emptied: SIGNOFF PASS, 28 passed
+     - ``make signoff``: stopped in the last ECO round on the SRAM clock pads, then from the first ECO round through both rounds and a closing pass (0 markers each), GDS, views, the whole sign-off run (``rtl`` failed only on the pending list's two rows) and the project's checks; a second whole sign-off run with the list emptied: SIGNOFF PASS, 28 passed; ``--release`` on the same build: SIGNOFF PASS, 29 passed
      - +15.7 (sign-off +15.7)
      - 0.0
      - +5.0 (fast, both modes, sign-off)

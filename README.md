@@ -4,7 +4,7 @@ Wear-EVM is the DPD-aware EVM analyzer of a massive-MIMO radio's front-end SoC. 
 
 ![Routed layout, run 33](runs/routed.png)
 
-**Status: signed off at release 1.2.2. The GDS lacks the SRAM layouts, which the kit does not ship.** Release 1.2.2 is commit `724d467`. It carries release 1.2.1's mends of four faults that simulation at the ports found in release 1.2's RTL (a later strobe off the grid, a torn cadence step, lock lost before alignment, the RB unit's time) and the SRAM models' check derate, with three changes made after release 1.2.1's run. The RB unit's four bank-parity copies are a packed vector, so that the sign-off command's comparison of the final netlist with the RTL pairs each copy with its own flop. As an unpacked array they had different names in synthesis and in that comparison, which read 79 registers as differing and failed release 1.2.1. The ECO now judges the core inputs' shift-mode hold from as early as its reference register lies from the mean of all registers, and it puts no clock pad in front of an SRAM's clock pin. The block was laid out anew from synthesis in run 33, `make signoff` in this checkout (`runs/33_rtl_names.rst`). Its last ECO round was stopped once, on the SRAM pads, and the same command then went on from the first ECO round with the earlier stages kept by their content keys, so run 33 is not a fresh clone of the release commit. The whole `signoff run` inside `make signoff` failed only because `signoff/pending` still listed the two `rtl` items of release 1.2.1, under which nothing failed any more. With the list emptied, a second whole `signoff run` of the same build ended SIGNOFF PASS with 28 checks passed. Setup passes by 15.7 ps, and hold by 5.0 ps at the fast corner in both modes. `signoff run --release` was not run. The kit ships no layout for its SRAMs, so the GDS holds them as empty cells, the views check fails on that alone, and `make signoff` ends with its error. The releases are listed in `runs/releases.rst`.
+**Status: signed off at release 1.2.2. The GDS lacks the SRAM layouts, which the kit does not ship.** Release 1.2.2 is commit `724d467`. It carries release 1.2.1's mends of four faults that simulation at the ports found in release 1.2's RTL (a later strobe off the grid, a torn cadence step, lock lost before alignment, the RB unit's time) and the SRAM models' check derate, with three changes made after release 1.2.1's run. The RB unit's four bank-parity copies are a packed vector, so that the sign-off command's comparison of the final netlist with the RTL pairs each copy with its own flop. As an unpacked array they had different names in synthesis and in that comparison, which read 79 registers as differing and failed release 1.2.1. The ECO now judges the core inputs' shift-mode hold from as early as its reference register lies from the mean of all registers, and it puts no clock pad in front of an SRAM's clock pin. The block was laid out anew from synthesis in run 33, `make signoff` in this checkout (`runs/33_rtl_names.rst`). Its last ECO round was stopped once, on the SRAM pads, and the same command then went on from the first ECO round with the earlier stages kept by their content keys, so run 33 is not a fresh clone of the release commit. The whole `signoff run` inside `make signoff` failed only because `signoff/pending` still listed the two `rtl` items of release 1.2.1, under which nothing failed any more. With the list emptied, a second whole `signoff run` of the same build ended SIGNOFF PASS with 28 checks passed. Setup passes by 15.7 ps, and hold by 5.0 ps at the fast corner in both modes. `signoff run --release` on the same build also ended SIGNOFF PASS, with 29 checks passed and 33 of 33 recorded figures within their bounds. The kit ships no layout for its SRAMs, so the GDS holds them as empty cells, the views check fails on that alone, and `make signoff` ends with its error. The releases are listed in `runs/releases.rst`.
 
 None of release 1.2's ECO scripts or patches was particular to its layout, so none stands aside from the build. The flow repeats closely but not to the byte: run 30 matched run 26 byte for byte through scan insertion on one machine and then differed from the clock stage's last legalization on, and the same inputs read -6.0 ps and -7.2 ps at one endpoint on two machines (`runs/29_eco_rebuild.rst`). The ECO's last round therefore repairs again on its own extraction until 8 ps of setup and 3 ps of hold stand. It did so once in run 33.
 
@@ -58,7 +58,7 @@ Closed:
 
 Open:
 
-- run 33 is not a fresh clone of its commit (it went on from the first ECO round after the SRAM pad mend), and `signoff run --release` was not run on it;
+- run 33 is not a fresh clone of its commit (it went on from the first ECO round after the SRAM pad mend);
 - the GDS holds no layout for the fakeram cells, which the kit does not ship, so `make views-check` fails on its GDS check and `make signoff` ends with that error; the sign-off command's DRC and LVS take the SRAMs as their LEF abstracts;
 - the design aim of 65 ps of skew at the slow corner is missed by 5.4 ps (70.4 ps, against the limit of 80 ps);
 - the ECO rounds' estimate missed `u_spectral.d_sum[20]` by 16 to 25 ps in runs 29 and 30, cause untraced; in run 33 no round's estimate missed its extraction by more than 4.0 ps overall, and that endpoint is not among the worst;
